@@ -108,8 +108,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 # A density of 0.45 with two sites of padding (run r13) lost 2.4 ns of
 # setup after repair and left a cell that legalization could not place, so
 # the density stays at 0.60.
+#
+# Timing-driven global placement resized cells inside the placer and packed
+# the scheduler to 0.77 local density. From the same netlist it left 155,926
+# units of global-route overflow, against 7,136 without it (run r17 trial),
+# so timing is left to repair after placement.
 export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 0
 export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/regions.tcl
@@ -131,6 +137,11 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 # The flow's timing summaries start paths at inputs that select the clock
 # ahead of the budgets' reference pins, where the search does not end.
 export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
 
 # ----------------------------------------------------------------------------
 # Repair margins

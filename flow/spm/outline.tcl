@@ -10,10 +10,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Units of the west strip and the hub; the scheduler, the spines and every
-# other unit are placed in the band
+# other unit are placed in the band. The event counters count in the band,
+# beside the scheduler, and only their mailbox stays in the hub (run r17).
 set ::region_units {
   west_strip {u_ingress u_reorder u_test_clock u_core_reset}
   hub        {u_apb u_counters u_bist u_apb_reset}
+  band       {u_counters/u_stall_counter u_counters/g_conflict*}
 }
 
 # ============================================================================

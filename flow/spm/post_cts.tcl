@@ -8,10 +8,7 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-# Only hold is repaired here. Setup repair stalled on the paths from the far
-# groups to the reorder buffers (run r14), where a group's output drives a
-# 3 mm wire that sizing at the top cannot shorten.
 estimate_parasitics -placement
-repair_timing_helper -hold
+repair_timing_helper
 detailed_placement
 check_placement -verbose

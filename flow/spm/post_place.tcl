@@ -5,8 +5,20 @@
 # slews near 1 ns. Repairing setup here lets the clock tree start from a
 # placement near timing. New buffers join no fence by themselves, so the
 # fence membership is refreshed before legalization.
+#
+# The stage's constraints were written at the floorplan, before scan
+# replacement, and so lack the false paths into the scan data inputs. The
+# project's constraints are read again, with ideal clocks, so that repair
+# does not work on shift-only paths (run r17).
+set ::clock_tree_built 0
+source $::env(TOP_SDC)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+
+# A group's reply output has no capacitance limit in its timing view, and
+# drove 0.77 pF of wire to its first repeater 3 mm away with a 3.6 ns slew
+# (run r17 trial). Long wires get repeaters before setup repair.
+repair_design -max_wire_length 500 -match_cell_footprint
+repair_timing -setup -repair_tns 100 -match_cell_footprint
 source [file join [file dirname [info script]] regions.tcl]
 detailed_placement
 global_connect

@@ -9,6 +9,18 @@
 
 set block [ord::get_db_block]
 
+# Membership by unit is set once, at the floorplan. Later passes only place
+# new cells by their neighbours: a repair buffer carries its unit's name
+# wherever it was inserted, and one far outside its unit's fence stopped
+# legalization (DPL-0017, run r17).
+set floorplan_pass 1
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL"} {
+    set floorplan_pass 0
+    break
+  }
+}
+
 proc fence_of {inst} {
   set group [$inst getGroup]
   if {$group ne "NULL"} {
@@ -79,12 +91,13 @@ proc join_fence {inst fence} {
 # ============================================================================
 # Units
 # ============================================================================
-if {[info exists ::region_units]} {
+if {$floorplan_pass && [info exists ::region_units]} {
   dict for {fence units} $::region_units {
     foreach unit $units {
+      set pattern [expr {[string index $unit end] eq "*" ? $unit : "$unit/*"}]
       set count 0
       foreach inst [$block getInsts] {
-        if {[string match "$unit/*" [$inst getName]]} {
+        if {[string match $pattern [$inst getName]]} {
           join_fence $inst $fence
           incr count
         }
@@ -100,6 +113,114 @@ if {[info exists ::region_units]} {
       join_fence $inst band
     }
   }
+}
+
+# ============================================================================
+# Reply merge
+# ============================================================================
+# The reorder unit's logic between the groups' reply outputs and its entry
+# registers is the merge. It is placed in the band, beside the groups' pin
+# edges, so that one lane per port crosses into the west strip instead of
+# four (run r17). Buffers and inverters that only drive the entry registers
+# stay in the west strip with them.
+proc combinational {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isCore]} {
+    return 0
+  }
+  set name [$master getName]
+  return [expr {[regexp {^sg13g2_(a|o|n|x|inv|buf|mux|dly)} $name] && ![string match *antenna* $name]}]
+}
+
+proc single_input {inst} {
+  return [regexp {^sg13g2_(inv|buf|dly)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+if {$floorplan_pass} {
+  set merge_cells [dict create]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "spm_group"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [string match rsp_* [[$iterm getMTerm] getName]]} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match u_reorder/* [$sink getName]] ||
+            ![combinational $sink] || [dict exists $merge_cells $sink]} {
+          continue
+        }
+        dict set merge_cells $sink 1
+        lappend next [output_net $sink]
+      }
+    }
+    set frontier $next
+  }
+
+  proc drives_only_registers {inst merge_cells kept} {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[dict exists $merge_cells $sink] && ![dict exists $kept $sink]} {
+        return 0
+      }
+      if {[combinational $sink] && ![dict exists $kept $sink]} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set kept [dict create]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [dict keys $merge_cells] {
+      if {![dict exists $kept $inst] && [single_input $inst] &&
+          [drives_only_registers $inst $merge_cells $kept]} {
+        dict set kept $inst 1
+        set changed 1
+      }
+    }
+  }
+
+  set merge_count 0
+  foreach inst [dict keys $merge_cells] {
+    if {![dict exists $kept $inst]} {
+      join_fence $inst band
+      incr merge_count
+    }
+  }
+  if {$merge_count == 0} {
+    utl::error FLW 234 "no reply merge cells found between the groups and u_reorder"
+  }
+  utl::info FLW 235 "$merge_count reply merge cells join the band, [dict size $kept] entry drivers stay"
 }
 
 # ============================================================================
@@ -133,6 +254,33 @@ for {set round 0} {$round < 3} {incr round} {
 }
 foreach inst [free_cells] {
   join_fence $inst band
+}
+
+# ============================================================================
+# Cells outside their fence
+# ============================================================================
+# Repair buffers are inserted along a wire's route, over the groups too, and
+# the legalizer searches only 500 sites and 100 rows from a cell. A cell
+# outside its fence is first moved to the nearest point inside it.
+set moved_in 0
+foreach inst [$block getInsts] {
+  set fence [fence_of $inst]
+  if {$fence eq "" || [$inst isFixed]} {
+    continue
+  }
+  lassign [fence_box $fence] x0 y0 x1 y1
+  set box    [$inst getBBox]
+  set width  [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set x [expr {min(max([$box xMin], $x0), $x1 - $width)}]
+  set y [expr {min(max([$box yMin], $y0), $y1 - $height)}]
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    $inst setLocation $x $y
+    incr moved_in
+  }
+}
+if {$moved_in > 0} {
+  utl::info FLW 236 "$moved_in cells moved into their fences"
 }
 
 # ============================================================================

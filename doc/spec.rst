@@ -168,10 +168,10 @@ Instance            Module                Place               Function
                                                               pipeline, per-bank waiting flags
 ``u_spine0..3``     ``spm_spine``         band, at group      request lanes of the group's banks and the two
                                           *g*'s pin edge      banks' access commands
-``u_reorder``       ``spm_reorder``       west strip          merge of the four groups' reply lanes, 8 ports
-                                                              by 16 entries of 32 bits, release registers
-``u_counters``      ``spm_counters``      band, west end      ``STALL_COUNT``, ``CONFLICT0..7``,
-                                                              ``BIST_RESULT``, mailbox core side
+``u_reorder``       ``spm_reorder``       west strip, merge   merge of the four groups' reply lanes, 8 ports
+                                          in the band         by 16 entries of 32 bits, release registers
+``u_counters``      ``spm_counters``      band, mailbox in    ``STALL_COUNT``, ``CONFLICT0..7``,
+                                          the hub             ``BIST_RESULT``, mailbox core side
 ``u_apb``           ``spm_apb``           hub                 APB slave, ``STATUS``, ``CONTROL``, mailbox
                                                               APB side
 ``u_bist``          ``spm_bist_ctrl``     hub                 takeover, March C- sequencer, result collection

@@ -4,6 +4,10 @@
 include = "signoff/spm.limits.toml"
 design  = "designs/spm.json"
 
+# The top holds four groups and eight SRAMs, flat: every tool gets three
+# times its usual time.
+patience = 3
+
 [files]
 synth = "build/spm/results/ihp-sg13g2/spm/base/1_2_yosys.v"
 odb   = "build/spm/results/ihp-sg13g2/spm/base/6_final.odb"

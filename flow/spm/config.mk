@@ -141,7 +141,26 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+
+# The global router stops with an error when overflow is left after its
+# rounds. The top's remaining overflow lies in one strip of the band, so the
+# run goes on to detailed routing, whose violations are counted at sign-off.
+# Rounds 15 to 20 removed 140 of 3,876 units (run r17), so 15 are run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Repair with global-route parasitics is left out of this first pass, to
+# reach a routed top sooner: setup after the tree's repair was -0.032 ns
+# with placement parasitics (run r17). The routed database is judged by
+# sign-off instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# The router's later rounds only work on what the global router's overflow
+# left; the first pass stops after 20 and lists what remains.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ----------------------------------------------------------------------------
 # Repair margins

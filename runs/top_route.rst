@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r16
+.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r17
 .. ============================================================================
 
 ==========================================
@@ -118,7 +118,103 @@ the scheduler's new fence, on the scheduler's own nets (about 200,000
 entries of the report). The run was stopped, and its changes were not
 kept.
 
-5. Findings
+5. Placement without the timing-driven placer (r17)
+===================================================
+
+A trial from the netlist of r14 routed the global placements of four
+settings for five rounds each, without repair. Timing-driven global
+placement at densities of 0.60, 0.40 and 0.30 left 155,926, 320,529 and
+605,773 units of overflow, and the wirelength-driven placer at 0.60 left 99.
+Timing-driven placement resizes and buffers inside the placer, which packed
+the scheduler to 0.77 in 50 um bins against the target of 0.60 and tripled
+the Metal3 demand at lower densities. In the timing-driven placement most of
+the reported overflow lay on gcells over the groups, with no capacity, where
+the reply data (``merge_data``) from G1 ran south to reorder entries at the
+west strip's south end and the counters' nets ran over G0.
+
+The same placement without timing-driven placement left 7,136 units after
+the placement repair, and about 9,700 after the tree. Its overflow was then
+in the hub, where the event counters sat packed at the hub's south end
+(``u_counters/g_conflict[].u_counter``), and over G0 next to it. After the
+tree and setup repair the worst path was a group 3 reply bit::
+
+   0.765  3.632  5.360  8.451 v u_group3/rsp_data[238] (spm_group)
+   0.026  0.199  2.588 11.040 v u_reorder/wire10476/X (sg13g2_buf_8)
+   -0.916   slack (VIOLATED)
+
+The group output drove 0.77 pF of wire with a 3.6 ns slew to its first
+repeater, since the group's timing view gives its outputs no capacitance
+limit.
+
+Run r17 made these changes:
+
+- Global placement is wirelength-driven (``GPL_TIMING_DRIVEN = 0``).
+- The reply merge (1,280 cells of ``u_reorder`` between the groups' reply
+  outputs and the entry registers) is placed in the band, as the plan has
+  it, so that one lane per port crosses into the west strip instead of four.
+- The event counters count in the band, and only their mailbox stays in
+  the hub.
+- Placement repair reads the project's constraints again, so that it does
+  not work on shift-only paths into the scan data inputs, and inserts
+  repeaters on wires over 500 um before setup repair.
+- Setup is repaired after the tree as well as hold.
+- Membership of the fences by unit is set only at the floorplan, and a
+  cell outside its fence is moved into it before legalization. Repair
+  buffers are inserted along a wire's route, over the groups too, and 1,051
+  of them lay more than the legalizer's search window away from their
+  fence, which stopped it::
+
+     [ERROR DPL-0017] cannot place instance u_scheduler/_11826_.
+
+- 3,262 antenna diodes are placed beside the groups' input pins and beside
+  the gates that the groups drive, before global routing.
+
+The following table compares r17 with r14.
+
+==============================  ============  ============
+Figure                          r14           r17
+==============================  ============  ============
+Setup after placement repair    -2.160 ns     -0.39 ns
+Setup after the tree repair     -1.313 ns     -0.032 ns
+Hold buffers at the tree        1,100         1,191
+Overflow after 10 rounds        70,622        12,665
+Overflow after 15 rounds        not reached   11,580
+==============================  ============  ============
+
+After the tree's repair the flow's worst setup path was the release gate
+of port 1, and no hold path was left. The overflow of r17 lay in the band's
+lowest 100 um, above the south groups' pin edges (y 1,060 to 1,140 um),
+mostly vertical, on the repeaters of the reply lanes and of the write data
+to the groups.
+
+The floorplan stores the layer adjustments in the database, so a change in
+the adjustments' script reached global routing only once a pre-route hook
+set them again. With Metal2 at 0.30 and Metal4 at 0.10 in place of 0.55 and
+0.15 the overflow fell as follows.
+
+======  ========================  ========================
+Rounds  Metal2 0.55, Metal4 0.15  Metal2 0.30, Metal4 0.10
+======  ========================  ========================
+5       15,280                    5,816
+10      12,665                    4,286
+15      11,580                    3,876
+20      11,560                    3,736
+======  ========================  ========================
+
+A placement at a density of 0.45 from the same floorplan left 4,729 units
+after 15 rounds and -0.117 ns of setup after the tree's repair, so the
+density stayed at 0.60. After its rounds the global router dropped the
+non-default rule of one root net of the clock tree and started all its
+rounds again::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_3_core_clk_regs
+
+With 487 such nets, the run was stopped there. The pre-route hook now
+removes the rules, the router keeps the remaining overflow after 15 rounds
+and hands it to detailed routing, and repair with global-route parasitics
+is left out of this first pass.
+
+6. Findings
 ===========
 
 The scheduler's wiring does not fit at the density it is placed at,

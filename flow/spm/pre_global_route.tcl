@@ -17,3 +17,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 243 "non-default rules removed from $ndr_count nets"
 source [file join [file dirname [info script]] antennas.tcl]
+
+# The flow's incremental rounds after the main one are run without
+# -allow_congestion, and stop on the overflow that the main round kept.
+if {[info commands global_route_unwrapped] eq ""} {
+  rename global_route global_route_unwrapped
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    global_route_unwrapped {*}$args
+  }
+}

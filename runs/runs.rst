@@ -35,6 +35,7 @@ r13  spm        detailed placement  -3.127    -1,518    not run    not run   n/a
 r14  spm        global route        -2.160    -362      0.00       70,622    n/a  828,001 (cells)            top_route.rst
 r15  spm_group  ECO, GDS, sign-off  +0.144    0.00      +0.001     0         0    465,265 (cells)            group_eco.rst
 r16  spm        global route        -2.482    -362      0.00       185,839   n/a  not recorded               top_route.rst
+r17  spm        global route        -0.07     -0.15     0.00       3,030     n/a  1,029,153 (cells)          top_route.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -69,7 +70,14 @@ the timing is the sign-off command's at the slow corner, with fast-corner
 hold, on the partition's ECO layout. The hold column of r12, r14 and r16
 is the flow's own after hold repair at the clock tree.
 
-The picture ``spm_cts.png`` shows the top after the clock tree of r14 and
+Run r17 was made on commits 172d166 to 94e0d75, with the same RTL. Its WNS
+and TNS are those of a timing session on the database after the tree's
+repair (placement parasitics, propagated clocks, slow corner), its hold
+column is the flow's own after hold repair, and its overflow is global
+routing's after 15 rounds, which the run kept and passed on to detailed
+routing. Its cell area is after the tree, before the antenna diodes.
+
+The picture ``spm_cts.png`` shows the top after the clock tree of r17 and
 ``spm_group_route.png`` the partition after the ECO of r15, both written
 by ``scripts/layout_image.tcl``.
 

@@ -212,19 +212,29 @@ rounds again::
 With 487 such nets, the run was stopped there. The pre-route hook now
 removes the rules, the router keeps the remaining overflow after 15 rounds
 and hands it to detailed routing, and repair with global-route parasitics
-is left out of this first pass.
+is left out of this first pass. The flow's incremental rounds after the
+main one stopped on the kept overflow::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+so the hook passes ``-allow_congestion`` to them too. After 15 rounds
+3,030 units were left (Metal2 1,036, Metal3 537, Metal4 908, Metal5 406,
+TopMetal1 143), against 70,622 after 10 rounds in r14. Antenna repair at
+global route found 450 violations and inserted 196 diodes, and its
+incremental route, which reruns the overflow rounds over the whole top, had
+not ended after 24 minutes. Antennas are now repaired after detailed
+routing only.
 
 6. Findings
 ===========
 
-The scheduler's wiring does not fit at the density it is placed at,
-wherever it sits: in r12 and r14 at the band's west end, in r16 in its own
-fence. At 0.60 target density and 11,229 cells it needs either more area at
-a lower local density than the global placer gives it, or fewer wires. The
-reply data of all four groups also crosses into the west strip unmerged
-(1,024 bits), since the reorder buffers take each group's replies. Setup at
-the top is held by the far groups' reply data, whose group output drives
-3 mm of wire to its first repeater, and by the release gates' enables.
-These are open items for the next runs, and none of them has been tried
-yet.
-
+The top's global-route overflow came from timing-driven global placement,
+not from the band's size: the same netlist and floorplan placed by
+wirelength left under 5% of r14's overflow, and the scheduler no longer
+needs a fence of its own. What remains lies in the band's lowest 100 um,
+where the spine registers, the reply merge, their repeaters and the antenna
+diodes meet the south groups' pins, and over the edges of G1. Setup after
+the tree is within 0.07 ns of closure with placement parasitics, on the
+release registers and release gates of the reorder buffers. Timing with
+global-route and extracted parasitics, the antennas after detailed routing
+and the router's violations are judged on the routed database.

@@ -155,6 +155,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # sign-off instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Each round of antenna repair at global route reran the router's overflow
+# rounds over the whole top: the first, for 196 diodes, had not ended after
+# 24 minutes (run r17). Antennas are repaired after detailed routing, and
+# the diodes at the groups' edges are placed before global routing.
+export SKIP_ANTENNA_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

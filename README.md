@@ -9,21 +9,21 @@ IHP SG13G2 for 115 MHz, as four copies of one hardened bank group
 
 ![Top level after the clock tree](runs/spm_cts.png)
 
-The picture shows the top level after its clock tree (run r14): the west
-strip with the reorder buffers, G0 in the north row, the scheduler at the
-band's west end, G1 to G3 in the south row, the hub beside G0 and the empty
-notch.
+The picture shows the top level after its clock tree (run r17): the west
+strip with the reorder buffers, G0 in the north row, the scheduler and the
+reply merge in the band, G1 to G3 in the south row, the hub beside G0 and
+the empty notch.
 
 The design is not signed off. The bank group is signed off: its full run on
 the ECO layout (run r15) says SIGNOFF PASS, with DRC, LVS, antennas, IR
 drop, timing in every mode at slow and fast, and a mutant score of 93.3%.
-The top level has its scan chains and clock tree, but its global routing
-does not converge (runs r12, r14 and r16): the scheduler's own wiring and
-the groups' reply data into the west strip overflow the two east-west
-layers where the scheduler sits. So the top has no routed database, no GDS
-and no full sign-off run yet. Every open item
-stands in `signoff/pending` with its figure, and the route runs are
-recorded in `runs/top_route.rst`.
+The top level has its scan chains and clock tree, with setup within
+0.07 ns of closure after the tree (placement parasitics) and hold met. Its
+global routing keeps 3,030 units of overflow after 15 rounds (run r17,
+against 70,622 in r14), in the band just above the south groups' pins. The
+top has no routed database, no GDS and no full sign-off run yet. Every
+open item stands in `signoff/pending` with its figure, and the route runs
+are recorded in `runs/top_route.rst`.
 
 The RTL is frozen at commit 022a03c (design specification, Section 10.5).
 The group outline is 1,030.56 x 1,013.04 um at 51.89% utilization, and the
@@ -34,7 +34,8 @@ die is an L in a 3,640.8 x 2,600.6 um box with a 20% notch, 7.575 mm2.
 The targets are listed in the following table with the latest measured
 figure and the run behind it. The runs are described in `runs/runs.rst`.
 Runs r12 to r16 were made on the working trees between commits 143254c and
-7c40d82, on the RTL of commit 022a03c.
+7c40d82, and r17 on commits 172d166 to 94e0d75, all on the RTL of commit
+022a03c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,20 +44,20 @@ Runs r12 to r16 were made on the working trees between commits 143254c and
 | Gate-level bench | every run passes | group final netlist: every run passes; top synthesized netlist: every run passes from four starts; top final: no netlist | r15 sign-off; `signoff --only gatesim` on commit 4b306e2 |
 | Coverage | 90% of lines and branches | top 99.2% and 99.4%; group passes | `make ci`; r15 sign-off |
 | Mutants | 85% and 70% | group 93.3% and 90%; top 93.3% and 85% | r15 sign-off; bench runs of commit 4b306e2 |
-| Setup, every mode, slow, routed | no violation | group +0.144 ns; top not routed (-2.16 ns after placement repair, r14) | r15 sign-off; r14 |
-| Hold, every mode, fast, routed | no violation | group +0.001 ns; top not routed | r15 sign-off |
+| Setup, every mode, slow, routed | no violation | group +0.144 ns; top not routed (-0.07 ns after its tree, placement parasitics) | r15 sign-off; r17 |
+| Hold, every mode, fast, routed | no violation | group +0.001 ns; top not routed (met at slow after its tree) | r15 sign-off; r17 |
 | DRC, LVS, antennas | no error, no waiver | group pass; top no GDS | r15 sign-off |
 | Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW; top and joined not measured | r15 sign-off |
 | Port budgets | `ls*` 3.5 ns, `stall` 4.8 ns, APB 11 ns, scan 18 ns | constraints pass the early check | `make ci` |
 | Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r15, `make targets-check-group` |
-| Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 1.89% after its tree (1,100 cells), not routed | r15, r14, `make hold-share` |
+| Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 1.89% after its tree (1,191 cells), not routed | r15, r17, `make hold-share` |
 | Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | 1.534 to 1.913 ns at slow, pins within 0.201 ns | r15, `make clock-tree-group` |
 | Flat timing, group | no violation | setup +0.144 ns, hold +0.001 ns | r15, `make flat-timing-group` |
-| Scan shift, final netlist | every chain loads, captures and unloads | group final netlist passes; top passes on the netlist after the tree (r14), no final netlist | r15, r14 |
-| BIST march, netlist | passes on all eight macros | passes on the top's netlist after the tree (r14) with the group's final netlist | r14, r15 |
-| Four-state reset | no unknown control output | passes on the top's netlist after the tree (91 samples), no final netlist | r14 |
+| Scan shift, final netlist | every chain loads, captures and unloads | group final netlist passes; top passes on the netlist after the tree (r17), no final netlist | r15, r17 |
+| BIST march, netlist | passes on all eight macros | passes on the top's netlist after the tree (r17) with the group's final netlist | r17, r15 |
+| Four-state reset | no unknown control output | passes on the top's netlist after the tree (91 samples), no final netlist | r17 |
 | Plain channels between groups | at most 40 um | 19.7 um | r10 |
-| Placed cells | about 74,000 (estimate) | about 123,500 (46,578 top, 19,225 a group) | r14, r10 |
+| Placed cells | about 74,000 (estimate) | about 125,700 (48,779 top, 19,225 a group) | r17, r10 |
 
 ## Use
 

@@ -225,6 +225,18 @@ incremental route, which reruns the overflow rounds over the whole top, had
 not ended after 24 minutes. Antennas are now repaired after detailed
 routing only.
 
+Detailed routing of that database left 96,107 violations after its first
+round (34 minutes on 8 threads)::
+
+   [INFO DRT-0199]   Number of violations = 96107.
+
+and was stopped in its second round, since twenty rounds at that count
+could not end within the session. A global route of the same database
+without the diodes left 1,874 units after 5 rounds, against 5,816 with
+them: the 3,262 diodes, one on every net across a group edge, were
+legalized into the first rows at the pin edges, where the overflow lies.
+Diodes now go only on nets that span more than 100 um, 1,808 of them.
+
 6. Findings
 ===========
 

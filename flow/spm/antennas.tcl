@@ -3,9 +3,9 @@
 # ============================================================================
 # The group's abstract carries no antenna figures, so the router cannot see
 # the gates behind a group input or the wire behind a group output. Every
-# net that enters a group, its clock aside, gets a diode beside the group
-# pin, and every gate that a group drives gets one beside it, before global
-# routing.
+# net over 100 um that enters a group, its clock aside, gets a diode beside
+# the group pin, and every gate that a group drives over such a net gets one
+# beside it, before global routing.
 
 set block [ord::get_db_block]
 if {[[ord::get_db] findMaster sg13g2_antennanp] eq "NULL"} {
@@ -30,6 +30,27 @@ proc add_diode {net x y} {
   [$inst findITerm A] connect $net
 }
 
+# A net shorter than this spans too little metal to charge a gate beyond the
+# rule, and the diodes of short nets crowded the rows at the groups' pin
+# edges: with one on every net they tripled the global-route overflow
+# there (run r17).
+set ::antenna_min_span [expr {100 * [$block getDbUnitsPerMicron]}]
+
+proc net_span {net} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [expr {($x1 - $x0) + ($y1 - $y0)}]
+}
+
 # ============================================================================
 # Group inputs and the gates behind group outputs
 # ============================================================================
@@ -39,7 +60,8 @@ foreach group [$block getInsts] {
   }
   foreach iterm [$group getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk" ||
+        [net_span $net] < $::antenna_min_span} {
       continue
     }
     if {[$iterm isInputSignal]} {

@@ -36,6 +36,7 @@ r14  spm        global route        -2.160    -362      0.00       70,622    n/a
 r15  spm_group  ECO, GDS, sign-off  +0.144    0.00      +0.001     0         0    465,265 (cells)            group_eco.rst
 r16  spm        global route        -2.482    -362      0.00       185,839   n/a  not recorded               top_route.rst
 r17  spm        global route        -0.07     -0.15     0.00       3,030     n/a  1,029,153 (cells)          top_route.rst
+r18  spm        global route        -0.07     -0.15     0.00       1,705     n/a  1,029,153 (cells)          top_route.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -75,7 +76,10 @@ and TNS are those of a timing session on the database after the tree's
 repair (placement parasitics, propagated clocks, slow corner), its hold
 column is the flow's own after hold repair, and its overflow is global
 routing's after 15 rounds, which the run kept and passed on to detailed
-routing. Its cell area is after the tree, before the antenna diodes.
+routing. Its cell area is after the tree, before the antenna diodes. Run
+r18 is the global route of r17's database again, on commit 0a828ea, with
+diodes only on the group nets longer than 100 um, and shares r17's timing
+and area.
 
 The picture ``spm_cts.png`` shows the top after the clock tree of r17 and
 ``spm_group_route.png`` the partition after the ECO of r15, both written

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r17
+.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r18
 .. ============================================================================
 
 ==========================================
@@ -118,8 +118,8 @@ the scheduler's new fence, on the scheduler's own nets (about 200,000
 entries of the report). The run was stopped, and its changes were not
 kept.
 
-5. Placement without the timing-driven placer (r17)
-===================================================
+5. Placement without the timing-driven placer (r17, r18)
+========================================================
 
 A trial from the netlist of r14 routed the global placements of four
 settings for five rounds each, without repair. Timing-driven global
@@ -236,6 +236,12 @@ without the diodes left 1,874 units after 5 rounds, against 5,816 with
 them: the 3,262 diodes, one on every net across a group edge, were
 legalized into the first rows at the pin edges, where the overflow lies.
 Diodes now go only on nets that span more than 100 um, 1,808 of them.
+
+Run r18 repeated the global route of r17's database with these diodes. The
+overflow was 2,354 units after 5 rounds, 1,657 after 10 and 1,651 after 15,
+and the router kept 1,705 (Metal2 574, Metal3 250, Metal4 508, Metal5 286,
+TopMetal1 87). Detailed routing was started from it and had not ended at
+the close of this record.
 
 6. Findings
 ===========

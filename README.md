@@ -19,9 +19,11 @@ the ECO layout (run r15) says SIGNOFF PASS, with DRC, LVS, antennas, IR
 drop, timing in every mode at slow and fast, and a mutant score of 93.3%.
 The top level has its scan chains and clock tree, with setup within
 0.07 ns of closure after the tree (placement parasitics) and hold met. Its
-global routing keeps 3,030 units of overflow after 15 rounds (run r17,
-against 70,622 in r14), in the band just above the south groups' pins. The
-top has no routed database, no GDS and no full sign-off run yet. Every
+global routing keeps 1,705 units of overflow after 15 rounds (run r18,
+against 70,622 after 10 in r14), in the band just above the south groups'
+pins. A detailed route of the r17 database left 96,107 violations after
+its first round and was stopped. The top has no routed database, no GDS
+and no full sign-off run yet. Every
 open item stands in `signoff/pending` with its figure, and the route runs
 are recorded in `runs/top_route.rst`.
 
@@ -34,7 +36,7 @@ die is an L in a 3,640.8 x 2,600.6 um box with a 20% notch, 7.575 mm2.
 The targets are listed in the following table with the latest measured
 figure and the run behind it. The runs are described in `runs/runs.rst`.
 Runs r12 to r16 were made on the working trees between commits 143254c and
-7c40d82, and r17 on commits 172d166 to 94e0d75, all on the RTL of commit
+7c40d82, and r17 and r18 on commits 172d166 to 0a828ea, all on the RTL of commit
 022a03c.
 
 | Target | Limit | Measured | Run |

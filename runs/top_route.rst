@@ -240,8 +240,12 @@ Diodes now go only on nets that span more than 100 um, 1,808 of them.
 Run r18 repeated the global route of r17's database with these diodes. The
 overflow was 2,354 units after 5 rounds, 1,657 after 10 and 1,651 after 15,
 and the router kept 1,705 (Metal2 574, Metal3 250, Metal4 508, Metal5 286,
-TopMetal1 87). Detailed routing was started from it and had not ended at
-the close of this record.
+TopMetal1 87). Detailed routing from it left 85,686 violations after its
+first round (23 minutes on 8 threads), against 96,107 for r17, and was
+stopped in its second round. With under 2,000 units of global overflow
+left, a count of that size points to a cause beside congestion, such as
+pin access at the groups' edges; the router's markers by type are the
+first thing to read in the next run.
 
 6. Findings
 ===========

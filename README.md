@@ -21,8 +21,8 @@ The top level has its scan chains and clock tree, with setup within
 0.07 ns of closure after the tree (placement parasitics) and hold met. Its
 global routing keeps 1,705 units of overflow after 15 rounds (run r18,
 against 70,622 after 10 in r14), in the band just above the south groups'
-pins. A detailed route of the r17 database left 96,107 violations after
-its first round and was stopped. The top has no routed database, no GDS
+pins. Detailed routes of r17 and r18 left 96,107 and 85,686 violations
+after their first round and were stopped. The top has no routed database, no GDS
 and no full sign-off run yet. Every
 open item stands in `signoff/pending` with its figure, and the route runs
 are recorded in `runs/top_route.rst`.

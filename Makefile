@@ -13,7 +13,8 @@ include flow/spm/flow.mk
 include flow/checks.mk
 include tests/netlist/netlist.mk
 
-.PHONY: ci function function-group top-early signoff signoff-group signoff-top model clean
+.PHONY: ci function function-group top-early signoff signoff-group signoff-top power-shift-group \
+        power-shift-top model clean
 
 # ============================================================================
 # Continuous integration
@@ -68,6 +69,14 @@ signoff-group: group-finish
 
 signoff-top: spm-finish
 	signoff run signoff/spm.toml -j 4 --out $(BUILD)/signoff/spm
+
+# Power and IR drop with the scan-shift workload, on the final layouts
+power-shift-group:
+	signoff run signoff/spm_group_shift.toml --only power,ir -j 4 --out $(BUILD)/signoff/spm_group-shift
+
+power-shift-top:
+	signoff run signoff/spm.toml --only power,ir -D variant=-shift -D mode=shift -D test=shift -j 4 \
+	  --out $(BUILD)/signoff/spm-shift
 
 # ============================================================================
 # Protocol models (outside CI)

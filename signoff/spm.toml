@@ -3,6 +3,7 @@
 # ============================================================================
 include = "signoff/spm.limits.toml"
 design  = "designs/spm.json"
+name    = "spm$variant"
 
 # The top holds four groups and eight SRAMs, flat: every tool gets three
 # times its usual time.
@@ -44,10 +45,20 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's scan segments are stitched by the flow after global placement"
 
+# Power workload: the random traffic in func unless set on the command line.
+# The scan-shift variant is -D variant=-shift -D mode=shift -D test=shift,
+# and its window is the run's shift_start_ns to shift_end_ns. Each group
+# still counts with the power of its own full run, which is the func one.
+[vars]
+variant = ""
+mode    = "func"
+test    = "workload"
+
 [power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
+mode     = "$mode"
+workload = "test=$test"
+from_ns  = "${test}_start_ns"
+to_ns    = "${test}_end_ns"
 
 # ============================================================================
 # Port budgets the specification leaves open

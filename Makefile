@@ -48,9 +48,10 @@ top-early: group-views spm-synth
 # project's own checks, each with the bad input it must fail on. Every step
 # runs, so that every miss is known, and the count of steps closes the
 # output. The group's routing alone takes about 35 minutes on 4 threads.
-SIGNOFF_STEPS := signoff-group signoff-top \
+SIGNOFF_STEPS := signoff-group signoff-top power-shift-group power-shift-top \
                  targets-check targets-check-fails hold-share hold-share-fails \
                  clock-tree clock-tree-fails flat-timing flat-timing-fails \
+                 scan-enable-timing-group scan-enable-timing scan-enable-timing-fails \
                  scan-shift-group scan-shift-group-fails scan-shift scan-shift-fails \
                  bist-netlist bist-netlist-fails reset-four-state reset-four-state-fails
 

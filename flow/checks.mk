@@ -25,7 +25,8 @@ TOP_SCAN_CHAINS   ?= $(BUILD)/spm/results/ihp-sg13g2/spm/base/scan_chains.txt
 GROUP_FLAT_ENV = GROUP_RUN=$(GROUP_SIGNOFF) GROUP_ODB=$(GROUP_FINAL_ODB)
 TOP_FLAT_ENV   = $(GROUP_FLAT_ENV) TOP_RUN=$(TOP_SIGNOFF) TOP_ODB=$(TOP_FINAL_ODB)
 
-.PHONY: flat-timing flat-timing-group flat-timing-fails hold-share hold-share-group hold-share-top \
+.PHONY: flat-timing flat-timing-group flat-timing-fails scan-enable-timing scan-enable-timing-group \
+        scan-enable-timing-fails hold-share hold-share-group hold-share-top \
         hold-share-fails clock-tree clock-tree-group clock-tree-top clock-tree-fails targets-check \
         targets-check-group targets-check-top targets-check-fails
 
@@ -81,6 +82,27 @@ flat-timing-fails:
 	  grep -q '^FAIL shift/fast parasitics' $(CHECKS)/bad/flat_timing.log && \
 	  grep -q '^FAIL shift/fast hold' $(CHECKS)/bad/flat_timing.log && \
 	  echo "flat timing failed on the bad parasitics and the tightened hold limit as it must"
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# The change of test_scan_en, which every mode holds constant, against the
+# four-cycle pulse gap, at slow and fast
+scan-enable-timing:
+	$(call sta_sessions,$(CHECKS)/scan_enable,$(TOP_FLAT_ENV),scan_enable,scripts/scan_enable_timing.tcl)
+
+scan-enable-timing-group:
+	$(call sta_sessions,$(CHECKS)/scan_enable_group,$(GROUP_FLAT_ENV),scan_enable,scripts/scan_enable_timing.tcl)
+
+# A generator without the gap: the enable gets one cycle
+scan-enable-timing-fails:
+	@mkdir -p $(CHECKS)/bad
+	@env $(GROUP_FLAT_ENV) SCAN_ENABLE_CYCLES=1 PROJECT_ROOT=$(CURDIR) FLAT_CORNER=slow \
+	  FLAT_OUT=$(CHECKS)/bad/scan_enable \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_enable_timing.tcl > $(CHECKS)/bad/scan_enable.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/scan_enable.log; \
+	  test $$status -ne 0 && grep -q '^FAIL scan_enable/slow setup' $(CHECKS)/bad/scan_enable.log && \
+	  echo "scan enable timing failed on the one-cycle gap as it must"
 
 # ----------------------------------------------------------------------------
 # Hold buffers

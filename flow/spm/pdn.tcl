@@ -35,7 +35,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -extend_to_boundary
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail reaches a strap through a stack of four via columns, not the
+# strap's full width. Full-width stacks closed 10 um of every 100 um to
+# Metal2 and Metal4, and a global route with four-column stacks kept 142
+# units of overflow against 1,587 (run r20 trial).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ============================================================================

@@ -51,7 +51,7 @@ top-early: group-views spm-synth
 SIGNOFF_STEPS := signoff-group signoff-top power-shift-group power-shift-top \
                  targets-check targets-check-fails hold-share hold-share-fails \
                  clock-tree clock-tree-fails flat-timing flat-timing-fails \
-                 scan-enable-timing-group scan-enable-timing scan-enable-timing-fails \
+                 scan-enable-timing-group scan-enable-timing scan-enable-timing-fails joined-ir joined-ir-fails \
                  scan-shift-group scan-shift-group-fails scan-shift scan-shift-fails \
                  bist-netlist bist-netlist-fails reset-four-state reset-four-state-fails
 

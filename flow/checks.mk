@@ -26,7 +26,7 @@ GROUP_FLAT_ENV = GROUP_RUN=$(GROUP_SIGNOFF) GROUP_ODB=$(GROUP_FINAL_ODB)
 TOP_FLAT_ENV   = $(GROUP_FLAT_ENV) TOP_RUN=$(TOP_SIGNOFF) TOP_ODB=$(TOP_FINAL_ODB)
 
 .PHONY: flat-timing flat-timing-group flat-timing-fails scan-enable-timing scan-enable-timing-group \
-        scan-enable-timing-fails hold-share hold-share-group hold-share-top \
+        scan-enable-timing-fails joined-ir joined-ir-fails hold-share hold-share-group hold-share-top \
         hold-share-fails clock-tree clock-tree-group clock-tree-top clock-tree-fails targets-check \
         targets-check-group targets-check-top targets-check-fails
 
@@ -103,6 +103,22 @@ scan-enable-timing-fails:
 	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/scan_enable.log; \
 	  test $$status -ne 0 && grep -q '^FAIL scan_enable/slow setup' $(CHECKS)/bad/scan_enable.log && \
 	  echo "scan enable timing failed on the one-cycle gap as it must"
+
+# ----------------------------------------------------------------------------
+# Joined IR drop
+# ----------------------------------------------------------------------------
+# Both levels' worst drops added, for each workload
+joined-ir:
+	python3 scripts/joined_ir.py
+
+# The group's runs in place of the top's, held to 0.1%
+joined-ir-fails:
+	@mkdir -p $(CHECKS)/bad
+	@TOP_RUN=$(GROUP_SIGNOFF) TOP_SHIFT_RUN=$(GROUP_SIGNOFF)-shift JOINED_IR_LIMIT_PCT=0.1 \
+	  python3 scripts/joined_ir.py > $(CHECKS)/bad/joined_ir.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/bad/joined_ir.log; \
+	  test $$status -ne 0 && grep -q '^FAIL joined_ir func' $(CHECKS)/bad/joined_ir.log && \
+	  echo "joined IR drop failed on the tightened limit as it must"
 
 # ----------------------------------------------------------------------------
 # Hold buffers

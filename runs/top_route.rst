@@ -247,7 +247,46 @@ left, a count of that size points to a cause beside congestion, such as
 pin access at the groups' edges; the router's markers by type are the
 first thing to read in the next run.
 
-6. Findings
+6. Router markers and pin channels (r18, r19)
+=============================================
+
+One round of detailed routing of r18's global route was repeated with its
+markers written out (two rounds, 31 minutes on 14 threads). After the
+second round 61,120 violations were left, nearly all shorts and spacing
+on Metal2 to Metal5::
+
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing     8801      0    364      0    874      0    711
+   Short            26538      8  11111      5   5870      9   6773
+
+Of the 20,029 merged markers in the report, about 15,500 lie in the band
+between x = 800 and 1,600 um and y = 1,000 and 1,400 um, above the east half
+of G1, and 4,943 in the single 200 um tile at x = 1,200, y = 1,000. The
+cells there cover 68% of the area between y = 1,050 and 1,250 um (the
+scheduler, the reorder buffers' merge, spines 0 and 1 and the top's
+repeaters), against 24% over the whole band. The count is therefore local
+congestion, not pin access.
+
+Run r19 tried to open the groups' pin edges: the band's rows started
+41.58 um from each group's pin edge instead of one halo. The placement and
+tree were as good as r17's (setup -0.017 ns after the tree repair, 1,027
+hold buffers), but the cells moved up into the band's middle and the global
+route kept 3,555 units of overflow, against 1,705, with the vertical
+overflow above G1 doubled. The rows were restored.
+
+The congestion map of r19 shows a fully used column under every TopMetal1
+strap, every 100 um. Each Metal1 rail met a strap through a stack of vias
+24 columns wide, whose pads on Metal2 to Metal4 (9.72 by 0.29 to 0.44 um,
+8,194 stacks) cut every upright track under the strap at each row. With
+four columns (``add_pdn_connect -max_columns 4``) the pads are 1.52 um
+wide, and the routing resource of Metal2 grew from 538,006 to 638,141 and
+that of Metal4 from 699,504 to 827,135. A global route of r17's tree with
+the new stacks (15 rounds, 4 threads) kept 142 units of overflow (Metal2
+62, Metal3 9, Metal4 51, Metal5 16, TopMetal1 4) against 1,587 for the same
+route with the old ones. The IR drop with the smaller stacks is judged at
+sign-off.
+
+7. Findings
 ===========
 
 The top's global-route overflow came from timing-driven global placement,

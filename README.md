@@ -49,12 +49,13 @@ Runs r12 to r16 were made on the working trees between commits 143254c and
 | Setup, every mode, slow, routed | no violation | group +0.144 ns; top not routed (-0.07 ns after its tree, placement parasitics) | r15 sign-off; r17 |
 | Hold, every mode, fast, routed | no violation | group +0.001 ns; top not routed (met at slow after its tree) | r15 sign-off; r17 |
 | DRC, LVS, antennas | no error, no waiver | group pass; top no GDS | r15 sign-off |
-| Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW; top and joined not measured | r15 sign-off |
+| Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW (func workload), 0.060% at 18.95 mW (shift workload); top and joined not measured | r15 sign-off; `make power-shift-group` on commit 05b9349 |
 | Port budgets | `ls*` 3.5 ns, `stall` 4.8 ns, APB 11 ns, scan 18 ns | constraints pass the early check | `make ci` |
 | Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r15, `make targets-check-group` |
 | Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 1.89% after its tree (1,191 cells), not routed | r15, r17, `make hold-share` |
 | Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | 1.534 to 1.913 ns at slow, pins within 0.201 ns | r15, `make clock-tree-group` |
 | Flat timing, group | no violation | setup +0.144 ns, hold +0.001 ns | r15, `make flat-timing-group` |
+| Scan enable against the four-cycle gap | no violation | group: 4,411 enables reached, setup +27.229 ns (slow), hold +0.481 ns (fast); top not routed | r15 layout, `make scan-enable-timing-group` on commit dcc4851 |
 | Scan shift, final netlist | every chain loads, captures and unloads | group final netlist passes; top passes on the netlist after the tree (r17), no final netlist | r15, r17 |
 | BIST march, netlist | passes on all eight macros | passes on the top's netlist after the tree (r17) with the group's final netlist | r17, r15 |
 | Four-state reset | no unknown control output | passes on the top's netlist after the tree (91 samples), no final netlist | r17 |

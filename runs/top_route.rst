@@ -286,7 +286,31 @@ the new stacks (15 rounds, 4 threads) kept 142 units of overflow (Metal2
 route with the old ones. The IR drop with the smaller stacks is judged at
 sign-off.
 
-7. Findings
+7. First routed top (r20)
+=========================
+
+Run r20 took the top from the floorplan again with the four-column stacks.
+Placement and tree were those of r17 (setup -0.032 ns after the tree's
+repair, 1,191 hold buffers), and the global route kept 138 units of
+overflow (Metal2 58, Metal3 8, Metal4 49, Metal5 21, TopMetal1 2)::
+
+   Metal2          638141        188270           29.50%             0 /  3 / 58
+   Metal4          827135        135990           16.44%             0 /  3 / 49
+
+Detailed routing with twenty rounds left 60,724 violations after the first
+round, 37,123 after the second and 37,187 after the third, at 12 to 16
+minutes a round on 8 threads, and was stopped. The first pass therefore
+ends after round 3, the fourth, without antenna repair after routing, and
+its violations are counted by sign-off.
+
+Two global routes of the tree with stricter layer adjustments (Metal2
+0.50, Metal3 0.20, Metal4 0.15, Metal5 and TopMetal1 0.10, 15 rounds) show
+how much of the band the router can really use: r20's tree kept 2,199
+units, and a placement at a density of 0.50 (same netlist, setup -0.259 ns
+after the tree, 1,413 hold buffers) kept 1,925. Spreading the cells alone
+does not free the band above G1.
+
+8. Findings
 ===========
 
 The top's global-route overflow came from timing-driven global placement,

@@ -164,10 +164,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The first pass stops after three rounds and lists what remains. With
-# 138 units of global overflow the router left 60,724, 37,123 and 37,187
-# violations after its first three rounds of twenty, each of 12 to 16
-# minutes on 8 threads, most of them on Metal2 and Metal3 (run r20).
+# The first pass stops after round 3, the fourth, and lists what remains.
+# With 138 units of global overflow the router left 60,724, 37,123 and
+# 37,187 violations after its first three rounds of twenty, each of 12 to
+# 16 minutes on 8 threads, most of them on Metal2 and Metal3 (run r20).
 # Antennas are not repaired after routing in this pass either, since each
 # repair runs the router's rounds again; sign-off lists what is left.
 export DETAILED_ROUTE_END_ITERATION = 3

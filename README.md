@@ -79,8 +79,11 @@ minutes from a clean clone of commit 93c6c29.
 routed views), runs the sign-off command in full at each level, and then
 the project's own checks, each with the bad input that it must fail on:
 the utilization and scan targets, the hold-buffer share, clock insertion
-and skew, flat timing across both levels, and the final-netlist shift,
-BIST and four-state reset simulations. It runs every step and counts them.
+and skew, flat timing across both levels, the change of `test_scan_en`
+against the four-cycle pulse gap, the joined grids' IR-drop bound, and the
+final-netlist shift, BIST and four-state reset simulations. Power and IR
+drop with the scan-shift workload run as variants of both configurations
+(`make power-shift-group`, `make power-shift-top`). It runs every step and counts them.
 The group alone takes about an hour and a half on 4 threads. `make model`
 runs the protocol models.
 

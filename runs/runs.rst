@@ -37,6 +37,8 @@ r15  spm_group  ECO, GDS, sign-off  +0.144    0.00      +0.001     0         0  
 r16  spm        global route        -2.482    -362      0.00       185,839   n/a  not recorded               top_route.rst
 r17  spm        global route        -0.07     -0.15     0.00       3,030     n/a  1,029,153 (cells)          top_route.rst
 r18  spm        global route        -0.07     -0.15     0.00       1,705     n/a  1,029,153 (cells)          top_route.rst
+r19  spm        global route        -0.017    -0.00     0.00       3,555     n/a  not recorded               top_route.rst
+r20  spm        routed, GDS         -3.137    not rec.  -2.090     138       n/a  1,036,327 (cells)          top_route.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -77,6 +79,13 @@ repair (placement parasitics, propagated clocks, slow corner), its hold
 column is the flow's own after hold repair, and its overflow is global
 routing's after 15 rounds, which the run kept and passed on to detailed
 routing. Its cell area is after the tree, before the antenna diodes. Run
+Run r19 was made on the working tree of commit dcc4851 with the band's rows
+started 41.58 um from the groups' pin edges (not kept); its WNS is the
+flow's after the tree. Run r20 was made on commits 4d159f5 to 28179c1;
+its WNS and hold are sign-off's (the layout run on commit 28179c1), and its
+DRC column stays n/a because the router's 12,975 violations are counted by
+the routing check, not the deck.
+
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing
 and area.

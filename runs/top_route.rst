@@ -303,6 +303,32 @@ minutes a round on 8 threads, and was stopped. The first pass therefore
 ends after round 3, the fourth, without antenna repair after routing, and
 its violations are counted by sign-off.
 
+The final report stopped once on the notch's obstructions, which
+initialize_floorplan marks as its own (ODB-1111); a hook now releases them
+before the DEF is written. The sign-off command's layout run (placement to
+timing, commit 28179c1) read the routed top as follows:
+
+=====================  ====================================================
+Check                  Result (r20)
+=====================  ====================================================
+routing                12,975 violations: Metal2 spacing 3,243 and shorts
+                       4,875, Metal3 shorts 1,978, most beside the supply
+                       via stacks at x = 912, 1,212 and 1,512 um above G1
+antenna                352 nets over the ratio, worst 312 against 200
+slack                  setup -3.137 ns (func, slow) from ``u_group3``
+                       ``rsp_valid`` to the reorder entries, 1,032
+                       endpoints; hold -2.090 ns (shift, slow) into the
+                       clear synchronizer; output hold on the APB ports
+clocks                 register arrival at the ports up to 2.681 ns from
+                       the mean (APB read data, shift and capture)
+electrical             slew up to 5.824 ns on 157 pins, 346 fF, fanout 32
+power, ir              149.6 mW, 0.302% drop
+others                 placement, grid, macros, equivalence, corners,
+                       parasitics and the constraint checks pass
+=====================  ====================================================
+
+The full run's LVS found 311 shorts, one of them between VDD and VSS.
+
 Two global routes of the tree with stricter layer adjustments (Metal2
 0.50, Metal3 0.20, Metal4 0.15, Metal5 and TopMetal1 0.10, 15 rounds) show
 how much of the band the router can really use: r20's tree kept 2,199

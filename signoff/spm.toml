@@ -45,6 +45,57 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's scan segments are stitched by the flow after global placement"
 
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "latch"
+names  = ["g_lockup*.u_lockup.u_cell"]
+reason = "lockup latches between the groups' scan segments and the top's, clocked by the launching phase"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "registers are word-aligned, and the writable register fields sit in bits 1 and 0"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.control_bist_run", "u_apb.control_clear", "u_apb.mailbox_request", "u_bist.status_busy",
+          "u_bist.status_done", "u_bist.status_fail", "u_counters.mailbox_ack", "u_scheduler.stall"]
+reason = "single-bit levels, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "asynchronous assertion, release through the core clock's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+reason = "asynchronous assertion, release through the APB clock's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_counters.core_ready"]
+reason = "rises once after the core reset's release and reaches the APB domain only through its two-stage chain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.mailbox_index"]
+to     = ["u_counters.mailbox_data"]
+reason = "the index is held while the request is high, and the core captures only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.mailbox_data"]
+to     = ["u_apb.apb_rdata"]
+reason = "the word is held after capture, and the APB side loads it only once the synchronized acknowledge arrives"
+
 # Power workload: the random traffic in func unless set on the command line.
 # The scan-shift variant is -D variant=-shift -D mode=shift -D test=shift,
 # and its window is the run's shift_start_ns to shift_end_ns. Each group

@@ -7,25 +7,25 @@ BIST controller and full scan with four staggered shift clocks. It is built in
 IHP SG13G2 for 115 MHz, as four copies of one hardened bank group
 (`spm_group`) under an L-shaped top level (`spm`), with eight SRAM macros.
 
-![Top level after the clock tree](runs/spm_cts.png)
+![Top level after its first routing pass](runs/spm_route.png)
 
-The picture shows the top level after its clock tree (run r17): the west
-strip with the reorder buffers, G0 in the north row, the scheduler and the
-reply merge in the band, G1 to G3 in the south row, the hub beside G0 and
-the empty notch.
+The picture shows the top level after its first routing pass (run r20):
+the west strip with the reorder buffers, G0 in the north row, the band
+with the scheduler and the reply merge, G1 to G3 in the south row, the hub
+beside G0 and the empty notch. Metal5 carries the band's east-west buses.
 
 The design is not signed off. The bank group is signed off: its full run on
 the ECO layout (run r15) says SIGNOFF PASS, with DRC, LVS, antennas, IR
 drop, timing in every mode at slow and fast, and a mutant score of 93.3%.
-The top level has its scan chains and clock tree, with setup within
-0.07 ns of closure after the tree (placement parasitics) and hold met. Its
-global routing keeps 1,705 units of overflow after 15 rounds (run r18,
-against 70,622 after 10 in r14), in the band just above the south groups'
-pins. Detailed routes of r17 and r18 left 96,107 and 85,686 violations
-after their first round and were stopped. The top has no routed database, no GDS
-and no full sign-off run yet. Every
-open item stands in `signoff/pending` with its figure, and the route runs
-are recorded in `runs/top_route.rst`.
+The top level is built to GDS in a first, dirty pass (run r20): global
+routing keeps 138 units of overflow, and detailed routing stops after
+round 3 with 12,975 violations that the sign-off checker counts, most of
+them in the band above G1. Its layout run passes placement, grid, macros,
+equivalence, structure, crossings, power (149.6 mW), IR drop (0.302%),
+parasitics, corners and the constraint checks, and lists routing,
+antennas (352 nets), slack (setup -3.137 ns, hold -2.090 ns), clocks and
+electrical limits as open. Every open item stands in `signoff/pending`
+with its figure, and the route runs are recorded in `runs/top_route.rst`.
 
 The RTL is frozen at commit 022a03c (design specification, Section 10.5).
 The group outline is 1,030.56 x 1,013.04 um at 51.89% utilization, and the
@@ -36,8 +36,10 @@ die is an L in a 3,640.8 x 2,600.6 um box with a 20% notch, 7.575 mm2.
 The targets are listed in the following table with the latest measured
 figure and the run behind it. The runs are described in `runs/runs.rst`.
 Runs r12 to r16 were made on the working trees between commits 143254c and
-7c40d82, and r17 and r18 on commits 172d166 to 0a828ea, all on the RTL of commit
-022a03c.
+7c40d82, and r17 and r18 on commits 172d166 to 0a828ea, r19 on the working tree of commit
+dcc4851 with pin channels, and r20 on commits 4d159f5 to 28179c1, all on
+the RTL of commit 022a03c. The r20 layout run is
+`signoff run signoff/spm.toml --only` placement to timing on commit 28179c1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,21 +48,21 @@ Runs r12 to r16 were made on the working trees between commits 143254c and
 | Gate-level bench | every run passes | group final netlist: every run passes; top synthesized netlist: every run passes from four starts; top final: no netlist | r15 sign-off; `signoff --only gatesim` on commit 4b306e2 |
 | Coverage | 90% of lines and branches | top 99.2% and 99.4%; group passes | `make ci`; r15 sign-off |
 | Mutants | 85% and 70% | group 93.3% and 90%; top 93.3% and 85% | r15 sign-off; bench runs of commit 4b306e2 |
-| Setup, every mode, slow, routed | no violation | group +0.144 ns; top not routed (-0.07 ns after its tree, placement parasitics) | r15 sign-off; r17 |
-| Hold, every mode, fast, routed | no violation | group +0.001 ns; top not routed (met at slow after its tree) | r15 sign-off; r17 |
-| DRC, LVS, antennas | no error, no waiver | group pass; top no GDS | r15 sign-off |
-| Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW (func workload), 0.060% at 18.95 mW (shift workload); top and joined not measured | r15 sign-off; `make power-shift-group` on commit 05b9349 |
+| Setup, every mode, slow, routed | no violation | group +0.144 ns; top -3.137 ns (func, 1,032 endpoints, no repair after global routing) | r15 sign-off; r20 layout run |
+| Hold, every mode, fast, routed | no violation | group +0.001 ns; top -0.245 ns at fast (func), -2.090 ns at slow (shift, into the clear synchronizer) | r15 sign-off; r20 layout run |
+| DRC, LVS, antennas | no error, no waiver | group pass; top 12,975 router violations, 311 LVS shorts, 352 antenna nets | r15 sign-off; r20 layout and full runs |
+| Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW (func workload), 0.060% at 18.95 mW (shift workload); top 0.302% at 149.6 mW (func) | r15 sign-off; `make power-shift-group` on commit 05b9349; r20 layout run |
 | Port budgets | `ls*` 3.5 ns, `stall` 4.8 ns, APB 11 ns, scan 18 ns | constraints pass the early check | `make ci` |
 | Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r15, `make targets-check-group` |
-| Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 1.89% after its tree (1,191 cells), not routed | r15, r17, `make hold-share` |
+| Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 1.64% (1,043 cells) | r15, r20, `make hold-share` |
 | Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | 1.534 to 1.913 ns at slow, pins within 0.201 ns | r15, `make clock-tree-group` |
 | Flat timing, group | no violation | setup +0.144 ns, hold +0.001 ns | r15, `make flat-timing-group` |
 | Scan enable against the four-cycle gap | no violation | group: 4,411 enables reached, setup +27.229 ns (slow), hold +0.481 ns (fast); top not routed | r15 layout, `make scan-enable-timing-group` on commit dcc4851 |
-| Scan shift, final netlist | every chain loads, captures and unloads | group final netlist passes; top passes on the netlist after the tree (r17), no final netlist | r15, r17 |
-| BIST march, netlist | passes on all eight macros | passes on the top's netlist after the tree (r17) with the group's final netlist | r17, r15 |
-| Four-state reset | no unknown control output | passes on the top's netlist after the tree (91 samples), no final netlist | r17 |
+| Scan shift, final netlist | every chain loads, captures and unloads | group and top final netlists pass (6 chains, 1,840 captures) | r15, r20 |
+| BIST march, netlist | passes on all eight macros | passes on the top's final netlist with the group's | r20, r15 |
+| Four-state reset | no unknown control output | passes on the top's final netlist (91 samples) | r20 |
 | Plain channels between groups | at most 40 um | 19.7 um | r10 |
-| Placed cells | about 74,000 (estimate) | about 125,700 (48,779 top, 19,225 a group) | r17, r10 |
+| Placed cells | about 74,000 (estimate) | about 131,200 (54,293 top, 19,225 a group) | r20, r10 |
 
 ## Use
 

@@ -329,6 +329,20 @@ others                 placement, grid, macros, equivalence, corners,
 
 The full run's LVS found 311 shorts, one of them between VDD and VSS.
 
+The project's own checks on the routed top: flat timing across both
+levels (``make flat-timing``) gave setup -3.180 ns in func at slow and
+hold -2.090 ns in shift and capture at slow, within 0.05 ns of the layout
+run. The registers at the groups' pins lie up to 0.790 ns from their mean
+in func at slow and 1.204 ns in capture (``make clock-tree-top``), since
+the top's registers there arrive up to 1.256 ns after the groups'. All
+25,524 driven scan enables settle within the four-cycle gap (setup
++32.533 ns, hold +3.001 ns at fast). Hold buffers are 1.64% of the cell
+area (1,043 cells). The scan chains (six of 1,285 at the top), the
+final-netlist shift run (1,840 captures), the BIST march on all eight
+macros and the four-state reset run pass. With the scan-shift workload
+the top draws 105.8 mW (each group counted at its func power of 17.23 mW)
+and drops 0.094%; the joined bound is 0.396% in func and 0.154% in shift.
+
 Two global routes of the tree with stricter layer adjustments (Metal2
 0.50, Metal3 0.20, Metal4 0.15, Metal5 and TopMetal1 0.10, 15 rounds) show
 how much of the band the router can really use: r20's tree kept 2,199

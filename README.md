@@ -51,13 +51,14 @@ the RTL of commit 022a03c. The r20 layout run is
 | Setup, every mode, slow, routed | no violation | group +0.144 ns; top -3.137 ns (func, 1,032 endpoints, no repair after global routing) | r15 sign-off; r20 layout run |
 | Hold, every mode, fast, routed | no violation | group +0.001 ns; top -0.245 ns at fast (func), -2.090 ns at slow (shift, into the clear synchronizer) | r15 sign-off; r20 layout run |
 | DRC, LVS, antennas | no error, no waiver | group pass; top 12,975 router violations, 311 LVS shorts, 352 antenna nets | r15 sign-off; r20 layout and full runs |
-| Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW (func workload), 0.060% at 18.95 mW (shift workload); top 0.302% at 149.6 mW (func) | r15 sign-off; `make power-shift-group` on commit 05b9349; r20 layout run |
+| Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW (func), 0.060% at 18.95 mW (shift); top 0.302% at 149.6 mW (func), 0.094% at 105.8 mW (shift); joined bound 0.396% (func), 0.154% (shift) | r15 sign-off; `make power-shift-group` on commit 05b9349; r20 layout run and `make power-shift-top`, `make joined-ir` |
 | Port budgets | `ls*` 3.5 ns, `stall` 4.8 ns, APB 11 ns, scan 18 ns | constraints pass the early check | `make ci` |
 | Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r15, `make targets-check-group` |
 | Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 1.64% (1,043 cells) | r15, r20, `make hold-share` |
 | Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | 1.534 to 1.913 ns at slow, pins within 0.201 ns | r15, `make clock-tree-group` |
-| Flat timing, group | no violation | setup +0.144 ns, hold +0.001 ns | r15, `make flat-timing-group` |
-| Scan enable against the four-cycle gap | no violation | group: 4,411 enables reached, setup +27.229 ns (slow), hold +0.481 ns (fast); top not routed | r15 layout, `make scan-enable-timing-group` on commit dcc4851 |
+| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | 3.81 to 4.97 ns at slow (func), farthest 0.790 ns; 1.204 ns in capture | r20, `make clock-tree-top` |
+| Flat timing, both levels | no violation | group alone: setup +0.144 ns, hold +0.001 ns; flat top: setup -3.180 ns (func, slow), hold -2.090 ns (shift, slow) | r15, `make flat-timing-group`; r20, `make flat-timing` |
+| Scan enable against the four-cycle gap | no violation | group: 4,411 enables, setup +27.229 ns, hold +0.481 ns; flat top: 25,524 enables reached (13 tied off), setup +32.533 ns and hold +3.001 ns at fast | r15, r20, `make scan-enable-timing` |
 | Scan shift, final netlist | every chain loads, captures and unloads | group and top final netlists pass (6 chains, 1,840 captures) | r15, r20 |
 | BIST march, netlist | passes on all eight macros | passes on the top's final netlist with the group's | r20, r15 |
 | Four-state reset | no unknown control output | passes on the top's final netlist (91 samples) | r20 |

@@ -45,12 +45,12 @@ the RTL of commit 022a03c. The r20 layout run is
 |---|---|---|---|
 | Read latency | exactly 14 array cycles | met in every checked read | bench, all eleven runs, commit 4b306e2 |
 | Throughput with spread requests | 8 accesses per cycle | 8.0 | bench run `spread`, r15 sign-off |
-| Gate-level bench | every run passes | group and top final netlists: every run passes from four starts | r15 sign-off; `signoff --only gatesim` on commit 4b306e2 |
+| Gate-level bench | every run passes | group and top final netlists: every run passes from four starts | r15 sign-off; r20 full run |
 | Coverage | 90% of lines and branches | top 99.2% and 99.4%; group passes | `make ci`; r15 sign-off |
 | Mutants | 85% and 70% | group 93.3% and 90%; top 93.3% and 85% | r15 sign-off; bench runs of commit 4b306e2 |
 | Setup, every mode, slow, routed | no violation | group +0.144 ns; top -3.137 ns (func, 1,032 endpoints, no repair after global routing) | r15 sign-off; r20 layout run |
 | Hold, every mode, fast, routed | no violation | group +0.001 ns; top -0.245 ns at fast (func), -2.090 ns at slow (shift, into the clear synchronizer) | r15 sign-off; r20 layout run |
-| DRC, LVS, antennas | no error, no waiver | group pass; top 12,975 router violations (2,535 deck markers, 1,950 of them Metal2 space), 311 LVS shorts, 352 antenna nets | r15 sign-off; r20 layout and full runs |
+| DRC, LVS, antennas | no error, no waiver | group pass; top 12,975 router violations (2,538 deck markers, 1,950 of them Metal2 space), 311 LVS shorts, 352 antenna nets | r15 sign-off; r20 layout and full runs |
 | Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW (func), 0.060% at 18.95 mW (shift); top 0.302% at 149.6 mW (func), 0.094% at 105.8 mW (shift); joined bound 0.396% (func), 0.154% (shift) | r15 sign-off; `make power-shift-group` on commit 05b9349; r20 layout run and `make power-shift-top`, `make joined-ir` |
 | Port budgets | `ls*` 3.5 ns, `stall` 4.8 ns, APB 11 ns, scan 18 ns | constraints pass the early check | `make ci` |
 | Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r15, `make targets-check-group` |

@@ -829,14 +829,31 @@ Run             Stimulus                                              Checks and
 ``resets``      ``rst_n`` alone and ``presetn`` alone, each in        each reset's effects, an access in the first
                 mid-traffic, and a core reset with full queues at     array cycle after each
                 each of the eight banks
-``apb``         every register, unmapped and read-only accesses,      register values, ``apb_slverr``, counters
-                access during a core reset, ``CLEAR``
-``bist``        BIST started in mid-traffic                           every reply before and after, ``BIST_RESULT``
+``apb``         every register, unmapped and read-only accesses,      register values, ``apb_slverr``, counters,
+                access during a core reset, ``CLEAR``, then every     exact ``STALL_COUNT`` and ``CONFLICT0`` past
+                port on bank 0 for about 78,000 cycles                the carry into their upper 16 bits
+``bist``        BIST started in mid-traffic, a run aborted by a       every reply before and after, ``BIST_RESULT``,
+                core reset, a run with 100 capture pulses in its      ``BIST_RESULT`` of all ones and
+                second March element, then a clean run                ``STATUS.BIST_FAIL`` after the disturbed run and
+                                                                      kept during the next, both clear after it
 ``takeover``    BIST from an idle array, then BIST while every port   every reply and read-back, ``STATUS`` busy,
                 holds one bank with full queues                       done and stall, ``BIST_RESULT`` kept
-``shift``       shift bursts, capture and unload with random data     four-cycle gap assertion, phase order,
-                                                                      ``scan_out`` gating, macro enables low
+``shift``       APB transfers in capture, then shift bursts,          ``CONTROL``, ``STATUS``, counters held at zero
+                capture and unload with random data                   by ``CLEAR`` and ``BIST_RESULT`` over
+                                                                      ``test_clk``, four-cycle gap assertion, phase
+                                                                      order, ``scan_out`` gating, macro enables low
+``directed``    the protocol models' counterexamples, the design      every reply, stall count of eight requests to
+                review's cases and single-cycle conflicts on one      one bank in one array cycle
+                address
+``random``      randomly changing mixes of the traffic above          every reply, counters
 ==============  ====================================================  =================================================
+
+The ``bist`` run cannot make one macro fail from the block's ports, so its
+disturbed run switches to capture in mid-march. The macros' enables are then
+held low (Section 4.3) while the march goes on, so the writes of those 100
+cycles are lost and every macro must fail. The lockup latches carry no data
+in the RTL, where the chains are not yet stitched, and are checked by the
+scan shift simulation of the final netlist (Section 9.4).
 
 The ``workload`` run's power window starts after reset and the first
 traffic, since a window that includes reset and initialization overstates

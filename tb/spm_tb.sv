@@ -21,9 +21,18 @@ module spm_tb;
   localparam int  BIST_MIN_CYCLES = 5120;
   localparam int  BIST_MAX_CYCLES = 6000;
 
+  // The capture window opens inside the march's second element (read 0,
+  // write 1), whose lost writes the third element reads back.
+  localparam int  WINDOW_START    = 800;
+  localparam int  WINDOW_PULSES   = 100;
+
+  // Both counters carry into their upper half once past this count
+  localparam int  CARRY_COUNT     = 65536 + 1000;
+
   // APB outputs are sampled this long after the falling pclk edge, just
   // ahead of the rising edge that completes the transfer.
   localparam real APB_SAMPLE_NS   = 11.5;
+  localparam real TEST_SAMPLE_NS  = 4.0;
 
   // Register map
   localparam bit [11:0] STATUS      = 12'h000;
@@ -535,20 +544,28 @@ module spm_tb;
   // APB master
   // ==========================================================================
 
+  // In test mode the APB domain runs on test_clk
+  task automatic apb_clock_fall();
+    if (test_mode)
+      @(negedge test_clk);
+    else
+      @(negedge pclk);
+  endtask
+
   task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit slverr, output int waits,
                               output longint done_cycle);
-    @(negedge pclk);
+    apb_clock_fall();
     apb_sel    = 1;
     apb_enable = 0;
     apb_write  = write;
     apb_addr   = addr;
     apb_wdata  = wdata;
-    @(negedge pclk);
+    apb_clock_fall();
     apb_enable = 1;
     waits      = 0;
     forever begin
-      #(APB_SAMPLE_NS);
+      #(test_mode ? TEST_SAMPLE_NS : APB_SAMPLE_NS);
       if (apb_ready === 1'b1)
         break;
       waits++;
@@ -556,12 +573,12 @@ module spm_tb;
         fail($sformatf("APB transfer to %03h got no ready", addr));
         break;
       end
-      @(negedge pclk);
+      apb_clock_fall();
     end
     rdata      = apb_rdata;
     slverr     = apb_slverr;
     done_cycle = cycle;
-    @(negedge pclk);
+    apb_clock_fall();
     apb_sel    = 0;
     apb_enable = 0;
     apb_write  = 0;
@@ -690,6 +707,42 @@ module spm_tb;
     for (int b = 0; b < BANKS; b++)
       check_counter(b);
   endtask
+
+  // With the array idle and CLEAR low the counters stand still, so each
+  // read must give exactly the bench's own count. The count must also have
+  // started with the array idle, or its first cycle is not known exactly.
+  task automatic check_idle_counters();
+    bit [31:0] value;
+    longint    done;
+    longint    expected;
+    longint    unsure;
+    bit [11:0] addr;
+    string     name;
+    for (int which = -1; which < BANKS; which++) begin
+      addr = (which < 0) ? STALL_COUNT : CONFLICT0 + 12'(4 * which);
+      name = (which < 0) ? "STALL_COUNT" : $sformatf("CONFLICT%0d", which);
+      core_register_read(addr, value, done);
+      if (which < 0) begin
+        expected = stall_prefix[done] - stall_prefix[count_from_lo];
+        unsure   = stall_prefix[count_from_hi] - stall_prefix[count_from_lo];
+      end else begin
+        expected = conflict_prefix[which][done] - conflict_prefix[which][count_from_lo];
+        unsure   = conflict_prefix[which][count_from_hi] - conflict_prefix[which][count_from_lo];
+      end
+      if (unsure != 0)
+        fail($sformatf("%s has %0d events in the cycles where its count started, so no exact value is known", name, unsure));
+      else if (64'(value) != expected)
+        fail($sformatf("%s reads %0d (%08h), expected exactly %0d (%08h)", name, value, value, expected, 32'(expected)));
+    end
+  endtask
+
+  function automatic longint stall_count_now();
+    return stall_prefix[cycle] - stall_prefix[count_from_lo];
+  endfunction
+
+  function automatic longint conflict_count_now(int bank);
+    return conflict_prefix[bank][cycle] - conflict_prefix[bank][count_from_lo];
+  endfunction
 
   // STATUS bits lag the core, so they are read only when steady
   task automatic check_status(bit [31:0] expected, bit [31:0] mask);
@@ -999,6 +1052,25 @@ module spm_tb;
     drain();
     check_all_counters();
     check_status(CORE_READY, 32'h1F);
+
+    // Every port on bank 0 until STALL_COUNT and CONFLICT0 carry into their
+    // upper halves, then exact values. The counts start from a CLEAR on an
+    // idle array, so that their first cycle is known.
+    write_control(CLEAR);
+    wait_cycles(CONTROL_LAG);
+    write_control(0);
+    wait_cycles(CONTROL_LAG);
+    hot_bank      = 0;
+    hot_span      = 64;
+    valid_percent = 100;
+    write_percent = 50;
+    mode          = HOTBANK;
+    while (stall_count_now() < CARRY_COUNT || conflict_count_now(0) < CARRY_COUNT)
+      wait_cycles(100);
+    check_all_counters();
+    drain();
+    check_idle_counters();
+    $display("counts after the carry: STALL_COUNT %0d, CONFLICT0 %0d", stall_count_now(), conflict_count_now(0));
   endtask
 
   // BIST in mid-traffic, then every word reads zero
@@ -1068,6 +1140,56 @@ module spm_tb;
     if (bist_runs != 1)
       fail("the aborted BIST run was counted as complete");
     check_all_counters();
+
+    // Every macro fails a run with capture pulses in its march, and the next
+    // run keeps that result until it completes.
+    bist_capture_window();
+    wait_bist(2);
+    check_status(CORE_READY | BIST_DONE | BIST_FAIL, 32'h1F);
+    core_register_read(BIST_RESULT, value, done);
+    if (value !== 32'hFF)
+      fail($sformatf("BIST_RESULT reads %08h after a run with lost writes, expected 000000ff", value));
+
+    // The window ran the counters on test_clk, whose cycles the bench does
+    // not count, so they restart from a CLEAR.
+    write_control(CLEAR);
+    wait_cycles(CONTROL_LAG);
+    write_control(0);
+    start_bist();
+    wait_cycles(200);
+    check_status(CORE_READY | BIST_BUSY | BIST_DONE | BIST_FAIL | STALL_BIT, 32'h1F);
+    core_register_read(BIST_RESULT, value, done);
+    if (value !== 32'hFF)
+      fail($sformatf("BIST_RESULT reads %08h during a run, expected the last result, 000000ff", value));
+    wait_bist(3);
+    check_bist_pass();
+    write_control(0);
+
+    // Every word reads zero again
+    mode = RANDOM;
+    wait_cycles(300);
+    drain();
+    check_all_counters();
+  endtask
+
+  // In capture every flop runs on test_clk and the macros' enables are held
+  // low, so the march goes on but its accesses in the window are lost. The
+  // window opens in the second element, whose lost writes of 1 the third
+  // element reads as 0 on every macro. The clock muxes are switched only
+  // while both clocks are low, so that no extra edge reaches a flop.
+  task automatic bist_capture_window();
+    start_bist();
+    while (!bist_active)
+      @(posedge clk);
+    wait_cycles(WINDOW_START);
+    @(negedge clk);
+    while (pclk !== 1'b0)
+      @(negedge clk);
+    test_mode = 1;
+    repeat (WINDOW_PULSES) @(negedge test_clk);
+    while (clk !== 1'b0 || pclk !== 1'b0)
+      @(negedge test_clk);
+    test_mode = 0;
   endtask
 
   task automatic start_bist();
@@ -1146,6 +1268,27 @@ module spm_tb;
     end
   end
 
+  // Both domains run on test_clk in capture, and CLEAR still holds every
+  // counter at zero.
+  task automatic capture_registers();
+    bit [31:0] value;
+    longint    done;
+    apb_read_check(STATUS, CORE_READY, CORE_READY | BIST_BUSY | BIST_DONE | BIST_FAIL, 0);
+    write_control(CLEAR);
+    apb_read_check(CONTROL, CLEAR, 32'hFFFF_FFFF, 0);
+    repeat (CONTROL_LAG) @(negedge test_clk);
+    for (int which = -1; which < BANKS; which++) begin
+      core_register_read((which < 0) ? STALL_COUNT : CONFLICT0 + 12'(4 * which), value, done);
+      if (value !== 0)
+        fail($sformatf("counter %0d reads %0d in capture while CLEAR is set", which, value));
+    end
+    core_register_read(BIST_RESULT, value, done);
+    if (value !== 0)
+      fail($sformatf("BIST_RESULT reads %08h in capture, expected zero", value));
+    write_control(0);
+    apb_read_check(CONTROL, 0, 32'hFFFF_FFFF, 0);
+  endtask
+
   task automatic run_shift();
     power_up();
     mode          = RANDOM;
@@ -1154,10 +1297,13 @@ module spm_tb;
     wait_cycles(300);
     drain();
 
-    // Shift
+    // Capture from a known state: APB transfers on test_clk
     @(negedge test_clk);
     test_mode = 1;
     repeat (4) @(negedge test_clk);
+    capture_registers();
+
+    // Shift
     test_scan_en = 1;
     scan_drive   = 1;
     $display("FIGURE shift_start_ns %0.0f", $realtime);
@@ -1449,8 +1595,8 @@ module spm_tb;
       "hotbank":   limit = 5000;
       "longstall": limit = 5000;
       "resets":    limit = 6000;
-      "apb":       limit = 5000;
-      "bist":      limit = 16000;
+      "apb":       limit = 90000;
+      "bist":      limit = 30000;
       "takeover":  limit = 16000;
       "shift":     limit = 8000;
       "directed":  limit = 4000;

@@ -101,10 +101,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Placement
 # ----------------------------------------------------------------------------
 # The top's scan segments are stitched and port buffers added after global
-# placement, where the buffers can join the region of their port. Routability-driven placement is off: its congestion
-# model sees the reorder buffer's select nets before they are buffered,
-# inflated the west strip's cells threefold and kept placement from
-# converging. Congestion is judged at global route instead.
+# placement, where the buffers can join the region of their port.
 # A density of 0.45 with two sites of padding (run r13) lost 2.4 ns of
 # setup after repair and left a cell that legalization could not place, so
 # the density stays at 0.60.
@@ -113,8 +110,16 @@ export MAX_ROUTING_LAYER = TopMetal1
 # the scheduler to 0.77 local density. From the same netlist it left 155,926
 # units of global-route overflow, against 7,136 without it (run r17 trial),
 # so timing is left to repair after placement.
+#
+# Wirelength-driven placement packed the scheduler, the spines and the reply
+# merge into the band's west half, where global routing with the kit's
+# usual capacity adjustments left 3,200 units of overflow (run r21 trial).
+# Routability-driven placement, which inflates cells by the global router's
+# own congestion map under the same adjustments, left none, with 5% less
+# wire, from the same netlist (run r21 trial).
 export PLACE_DENSITY          = 0.60
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS  = -routability_use_grt
 export GPL_TIMING_DRIVEN      = 0
 export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
@@ -143,35 +148,18 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 
-# The global router stops with an error when overflow is left after its
-# rounds. The top's remaining overflow lies in one strip of the band, so the
-# run goes on to detailed routing, whose violations are counted at sign-off.
-# Rounds 15 to 20 removed 140 of 3,876 units (run r17), so 15 are run.
+# Overflow is allowed, so that a run with some left goes on to detailed
+# routing and sign-off counts what remains.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# Repair with global-route parasitics is left out of this first pass, to
-# reach a routed top sooner: setup after the tree's repair was -0.032 ns
-# with placement parasitics (run r17). The routed database is judged by
-# sign-off instead.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# Each round of antenna repair at global route reran the router's overflow
-# rounds over the whole top: the first, for 196 diodes, had not ended after
-# 24 minutes (run r17). Antennas are repaired after detailed routing, and
-# the diodes at the groups' edges are placed before global routing.
-export SKIP_ANTENNA_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The first pass stops after round 3, the fourth, and lists what remains.
-# With 138 units of global overflow the router left 60,724, 37,123 and
-# 37,187 violations after its first three rounds of twenty, each of 12 to
-# 16 minutes on 8 threads, most of them on Metal2 and Metal3 (run r20).
-# Antennas are not repaired after routing in this pass either, since each
-# repair runs the router's rounds again; sign-off lists what is left.
-export DETAILED_ROUTE_END_ITERATION = 3
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router stops after 20 rounds and leaves what remains to sign-off. With
+# 138 units of global overflow it left 60,724, 37,123 and 37,187 violations
+# after its first three rounds, each of 12 to 16 minutes on 8 threads (run
+# r20).
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ----------------------------------------------------------------------------
 # Repair margins

@@ -12,4 +12,4 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     incr released
   }
 }
-utl::info FLW 251 "$released notch obstructions released"
+utl::info FLW 281 "$released notch obstructions released"

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] apb_tree.tcl]
+
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

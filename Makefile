@@ -68,7 +68,7 @@ signoff-group: group-finish
 	$(MAKE) --no-print-directory group-eco group-views-final
 	signoff run signoff/spm_group.toml -j 4 --out $(BUILD)/signoff/spm_group
 
-signoff-top: spm-finish
+signoff-top: spm-eco
 	signoff run signoff/spm.toml -j 4 --out $(BUILD)/signoff/spm
 
 # Power and IR drop with the scan-shift workload, on the final layouts

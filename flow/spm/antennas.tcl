@@ -8,6 +8,12 @@
 # beside it, before global routing.
 
 set block [ord::get_db_block]
+
+# A database routed once already has its diodes, as in the ECO variant
+if {[$block findInst antenna_group_0] ne "NULL"} {
+  utl::info FLW 244 "antenna diodes on the groups' nets already placed"
+  return
+}
 if {[[ord::get_db] findMaster sg13g2_antennanp] eq "NULL"} {
   utl::error FLW 241 "sg13g2_antennanp is not in the loaded libraries"
 }

@@ -169,6 +169,13 @@ export HOLD_SLACK_MARGIN  = 0.06
 
 
 # ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# The ECO variant repairs the routed top mode by mode and routes it again.
+export ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+export ECO_SDC_DIR = $(PROJECT_DIR)/constraints
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -14,7 +14,7 @@ SPM_TOP_ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                       WORK_HOME=$(SPM_TOP_WORK) \
                       NUM_CORES=8
 
-.PHONY: spm-synth spm-floorplan spm-global-place spm-place spm-cts spm-route spm-finish spm-clean
+.PHONY: spm-synth spm-floorplan spm-global-place spm-place spm-cts spm-route spm-finish spm-eco spm-clean
 
 spm-synth:
 	$(SPM_TOP_ORFS) synth
@@ -36,6 +36,48 @@ spm-route:
 
 spm-finish:
 	$(SPM_TOP_ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# Sessions on a routed top, one mode each: functional design rules, setup
+# and hold; hold in capture and in shift; functional setup again, since the
+# test modes' hold buffers may cost it. The flow then routes the repaired
+# placement again in a variant of its own, without repair of its own. Each
+# round starts from the previous round's extraction.
+SPM_TOP_RESULTS_ROOT := $(SPM_TOP_WORK)/results/ihp-sg13g2/spm
+
+# $(1) source folder, $(2) variant
+define spm_eco_round
+	mkdir -p $(SPM_TOP_RESULTS_ROOT)/$(2)
+	ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR="design setup hold" ECO_INPUT=$(1)/6_final.odb \
+	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_func.odb \
+	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func run
+	ECO_SOURCE=$(1) ECO_MODE=capture ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_func.odb \
+	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_capture.odb \
+	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_capture run
+	ECO_SOURCE=$(1) ECO_MODE=shift ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_capture.odb \
+	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_shift.odb \
+	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
+	ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR=setup ECO_CLEAR_ROUTES=1 ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_shift.odb \
+	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/4_cts.odb \
+	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_setup run
+	cp $(1)/4_cts.sdc $(1)/scan_chains.txt $(SPM_TOP_RESULTS_ROOT)/$(2)/
+	$(SPM_TOP_ORFS) FLOW_VARIANT=$(2) SKIP_INCREMENTAL_REPAIR=1 \
+	  do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SPM_TOP_ORFS) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+endef
+
+SPM_ECO_DEPS := flow/spm/eco.tcl constraints/spm_func.sdc constraints/spm_capture.sdc constraints/spm_shift.sdc
+
+spm-eco: spm-finish
+	$(MAKE) --no-print-directory -f $(SPM_TOP_DIR)/flow/spm/flow.mk $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds
+
+$(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_ECO_DEPS)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco)
+
+$(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds $(SPM_ECO_DEPS)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2)
 
 spm-clean:
 	$(SPM_TOP_ORFS) clean_all

@@ -9,12 +9,14 @@
 BUILD                 ?= build
 NETLIST_WORK          := $(BUILD)/netlist
 NETLIST_GROUP_RESULTS := $(BUILD)/spm_group/results/ihp-sg13g2/spm_group/base
-NETLIST_TOP_RESULTS   := $(BUILD)/spm/results/ihp-sg13g2/spm/base
 NETLIST_TOP_STAGE     ?= 6_final
 
 # The group's final netlist is the one its sign-off configuration names,
-# after the ECO; its chains are those stitched at placement.
+# after the ECO; its chains are those stitched at placement. The top's
+# final database and its chains lie in the folder that its configuration
+# names.
 NETLIST_GROUP_ODB     := $(shell sed -n '/^\[files\]/,/^\[/s/^odb *= *"\(.*\)"/\1/p' signoff/spm_group.toml)
+NETLIST_TOP_RESULTS   := $(patsubst %/,%,$(dir $(shell sed -n '/^\[files\]/,/^\[/s/^odb *= *"\(.*\)"/\1/p' signoff/spm.toml)))
 NETLIST_GROUP_NETLIST := $(NETLIST_GROUP_ODB:.odb=.v)
 NETLIST_THREADS       ?= 2
 

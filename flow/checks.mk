@@ -16,7 +16,9 @@ CLOCK_MODES      := func capture
 files_entry       = $(shell sed -n '/^\[files\]/,/^\[/s/^$(2) *= *"\(.*\)"/\1/p' $(1))
 GROUP_FINAL_ODB  := $(call files_entry,signoff/spm_group.toml,odb)
 TOP_FINAL_ODB    := $(call files_entry,signoff/spm.toml,odb)
-flow_logs         = $(sort $(subst /results/,/logs/,$(dir $(1)) $(dir $(patsubst %/,%,$(dir $(1))))base/))
+# A level's logs: its base run and every ECO round beside it
+flow_logs         = $(sort $(subst /results/,/logs/,$(dir $(1)) $(dir $(patsubst %/,%,$(dir $(1))))base/) \
+                      $(wildcard $(subst /results/,/logs/,$(dir $(patsubst %/,%,$(dir $(1)))))eco*/))
 
 # The chains are stitched at placement, and an ECO keeps them.
 GROUP_SCAN_CHAINS ?= $(BUILD)/spm_group/results/ihp-sg13g2/spm_group/base/scan_chains.txt

@@ -1,4 +1,26 @@
 name,figure,value
+spm,bench_cycles,3746
+spm,bench_hotbank_stall_rate,0.8515
+spm,bench_shift_end_ns,24651
+spm,bench_shift_start_ns,4611
+spm,bench_spread_accesses_per_cycle,8
+spm,bench_workload_accesses_per_cycle,6.144
+spm,bench_workload_end_ns,30788
+spm,bench_workload_stall_rate,0.1463
+spm,bench_workload_start_ns,4700
+spm,cell_area_um2,1.07331e+06
+spm,core_area_um2,9.32644e+06
+spm,die_area_um2,9.46841e+06
+spm,excepted_endpoints,604
+spm,exceptions,21
+spm,hold_slack_ns,-0.001727
+spm,max_delays_ns,8.695
+spm,period_ns,8.695
+spm,power_mw,153.367
+spm,setup_slack_ns,-0.907868
+spm,synth_cells,34187
+spm,timed_endpoints,73433
+spm,wire_length_um,6.20504e+06
 spm_group,bench_cycles,3746
 spm_group,bench_hotbank_stall_rate,0.8515
 spm_group,bench_shift_end_ns,23161

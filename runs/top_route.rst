@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r18
+.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r21
 .. ============================================================================
 
 ==========================================
@@ -350,16 +350,146 @@ units, and a placement at a density of 0.50 (same netlist, setup -0.259 ns
 after the tree, 1,413 hold buffers) kept 1,925. Spreading the cells alone
 does not free the band above G1.
 
-8. Findings
-===========
+8. Routability-driven placement and the APB tree (r21)
+======================================================
 
-The top's global-route overflow came from timing-driven global placement,
-not from the band's size: the same netlist and floorplan placed by
-wirelength left under 5% of r14's overflow, and the scheduler no longer
-needs a fence of its own. What remains lies in the band's lowest 100 um,
-where the spine registers, the reply merge, their repeaters and the antenna
-diodes meet the south groups' pins, and over the edges of G1. Setup after
-the tree is within 0.07 ns of closure with placement parasitics, on the
-release registers and release gates of the reorder buffers. Timing with
-global-route and extracted parasitics, the antennas after detailed routing
-and the router's violations are judged on the routed database.
+The global routes of r17 to r20 used low layer adjustments (Metal2 0.30,
+Metal3 and Metal4 0.10, Metal5 0.05), and the detailed router could not
+realise what they promised. The trials below repeat the global route of
+placed databases from r20's netlist and floorplan with the kit's usual
+adjustments (Metal2 0.50, Metal3 0.30, Metal4, Metal5 and TopMetal1 0.15),
+for 10 rounds and without the tree.
+
+The table lists the overflow that each placement kept.
+
+=======================================  ==========  ==============
+Placement                                Overflow    Wirelength
+=======================================  ==========  ==============
+r20: wirelength-driven, density 0.60     3,200       7.17 m
+Density 0.45, one site of padding        2,947       7.63 m
+Routability-driven, low adjustments      316         6.90 m
+Routability-driven, usual adjustments    0           6.81 m
+=======================================  ==========  ==============
+
+The congestion map of r20's placement was saturated across the band's
+west half, where the scheduler, spines 0 and 1, the reply merge and their
+repeaters sat, and not only at the pin edges. Spreading every cell by a
+lower density moved little. The placer's routability mode inflates cells
+by the global router's own map (``-routability_use_grt``), here by 38% of
+the band's cell area, and it spread the scheduler east over G2 with less
+wire. Run r21 places that way with the usual adjustments, which the
+floorplan stores and global routing uses too, and it repairs timing with
+global-route parasitics and antennas at global route.
+
+The trial after the tree (r20's tree build on the routability-driven
+placement with the low adjustments) kept 482 units at the usual ones,
+and its tree repair ended at -0.187 ns of setup, on a scheduler register.
+
+Sign-off of r20 found hold -2.090 ns in shift and capture into the core
+side's synchronizers and hold misses at the APB outputs. In test
+operation the APB and core trees hang off the same phase gate, and the
+core tree carries the groups' insertion delay while the APB tree does
+not. The flow's constraints name the phase gate's output ``shift_clk0``,
+which the flow's timer then carries in place of ``test_clk``, and the
+scan data exception cuts ``shift_clk*`` paths to functional inputs, so
+the flow never timed these paths. A hook after the tree (``apb_tree.tcl``)
+measures the mean latency of both trees with the test mode held, and
+puts a chain of ``sg13g2_buf_2`` at the APB tree's root whose length
+leaves the smaller worst gap over the slow and fast corners. On the
+trial placement 32 stages took the APB registers from 2.587 to 5.590 ns
+(slow) and 2.125 to 3.415 ns (fast), against 5.535 and 3.559 ns for the
+core registers.
+
+Run r21 took the top from the floorplan with these changes (commit
+651a62a). Global placement inflated the band's cells by 38% and spread the
+scheduler over G2. The tree's repair ended at -0.329 ns of setup (10
+endpoints, a release gate) with 1,072 hold buffers, and the APB tree took
+32 stages. Global routing kept no overflow on any layer. Repair with
+global-route parasitics then reported +0.042 ns of setup, and antenna
+repair at global route inserted 43 diodes. The detailed router converged
+in its own rounds::
+
+   [INFO DRT-0199]   Number of violations = 30375.
+   [INFO DRT-0199]   Number of violations = 7213.
+   [INFO DRT-0199]   Number of violations = 6114.
+   [INFO DRT-0199]   Number of violations = 93.
+   [INFO DRT-0199]   Number of violations = 0.
+
+and, with the antenna rounds after it, took 28 minutes on 8 threads. The
+whole flow from the floorplan to the GDS took 65 minutes.
+
+The full sign-off run of r21 passed routing (no violation), antennas, DRC,
+LVS, IR drop (0.211%), power (152.7 mW), the bench on the final netlist and
+the constraint checks. Slack, clocks and electrical limits stayed open.
+
+=====================  ==================  ==================
+Figure                 r20                 r21
+=====================  ==================  ==================
+Router violations      12,975              0
+Antenna nets           352                 0
+DRC markers            2,538               0
+LVS                    311 shorts          pass
+Setup, func, slow      -3.137 ns           -2.442 ns
+Hold, shift, slow      -2.090 ns           -0.353 ns
+Hold, capture, fast    (not listed)        -0.260 ns
+Port skew, test modes  2.681 ns            pass
+=====================  ==================  ==================
+
+The worst setup path of r21 runs from ``u_group3`` ``rsp_valid`` through
+the reply merge to a reorder entry. A merge ``nand4_1`` in the band drives
+780 um of lane to the west strip, 0.26 pF in the final extraction against
+0.14 pF in the placement estimate, with a slew of 5.2 ns::
+
+   1  293.9080    5.1927    4.1246   13.4841 v u_reorder/_16006_/Y (sg13g2_nand4_1)
+
+Nets over 300 um carried 1.3 times their estimated capacitance in the
+extraction (a sample of 181 nets), and the flow repaired against the
+estimate. The hold misses in capture lay between groups and top
+registers clocked by different phase gates, which the flow's constraints
+do not time.
+
+9. Timing ECO (r22)
+===================
+
+The ECO (``flow/spm/eco.tcl``, ``make spm-eco``) reads the routed top with
+its final extraction, scaled to 1.12 and 0.88 as sign-off scales it, and
+repairs one mode a session: design rules, setup and hold in func, hold in
+capture, hold in shift, and setup in func again. The flow then routes the
+repaired placement again in a variant of its own. Its timer matched
+sign-off before the first session (setup -2.442 ns, 414.5 ns in all).
+
+=====================  ===============  ===============  ===============
+Figure                 r21              round 1 (eco)    round 2 (eco2)
+=====================  ===============  ===============  ===============
+Setup, func, slow      -2.442 ns        -0.868 ns        -0.908 ns
+Setup endpoints        824              71               183
+Hold, worst mode       -0.353 ns        pass             -0.002 ns
+Slew over the limit    70 pins          44 pins          32 pins
+Fanout over 8          1 pin            8 pins           1 pin
+Hold buffers inserted  1,092            376              27
+=====================  ===============  ===============  ===============
+
+The figures of round 1 come from sign-off's parasitics, slack, electrical
+and clocks checks alone (``--only``); those of round 2 from its full run.
+Routing, antennas, DRC and LVS stayed clean in both rounds. The second
+round did not improve setup: routing the repaired placement again moves
+the worst paths as much as the repair does. The remaining misses run from
+the scheduler's head registers to the release gates of the reorder
+buffers, a logic path of about 8 ns that sizing and buffering cannot
+shorten, and from the far groups' replies through the merge. They call for
+a change in structure, such as useful skew at the release gates or a
+register on the far replies, rather than another round.
+
+10. Findings
+============
+
+The top's detailed routing converged once global routing used the kit's
+usual layer adjustments and global placement spread the band by the
+router's own congestion map. The earlier low adjustments hid the band's
+real demand, and spreading all cells by density did not free it. The
+routed top is clean in routing, antennas, DRC and LVS. The test modes'
+clock trees need balancing of their own, because the flow's constraints
+do not carry test_clk past the phase gates: the APB tree is balanced by a
+hook, and the remaining skew between phase gates shows in capture hold
+and in the group-pin skew check. Setup at the slow corner is 0.9 ns short
+on paths that need a structural change.

@@ -19,14 +19,55 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # ============================================================================
+# Mode constraints
+# ============================================================================
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(ECO_SDC_DIR)/spm_$mode.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Fillers go before the parasitics are set up: the estimator loses track
+# of instances removed after it (EST-0104).
+log_cmd remove_fillers
+
+# ============================================================================
 # Parasitics
 # ============================================================================
 # Sign-off extracts with the kit's nominal rules and scales capacitance by
-# 1.12 at slow and 0.88 at fast. Nets that an earlier session added carry
-# no parasitics here.
+# 1.12 at slow and 0.88 at fast; the extraction is read so scaled. Without
+# ECO_ESTIMATE, nets that an earlier session or this one adds or changes
+# carry no wire parasitics at all, and repair reads them as bare pins (the
+# cause of r22's buffer trees of sg13g2_buf_1 on long nets). With it set,
+# every net first gets the placement estimate, its wire resistance and
+# capacitance scaled by that factor (long routed nets of r22 carried 1.3 to
+# 1.6 times the estimate, but scaled by 1.3 the estimate read the design 3
+# ns short; round 3 leaves it at 1.0) and capacitance by the corner's
+# spread; the extraction then replaces it on the nets it holds.
+# Nets that repair adds or changes are estimated again, and so are nets
+# that an earlier session of the round changed (spef_filter.tcl).
+if {[info exists ::env(ECO_ESTIMATE)]} {
+  set detour $::env(ECO_ESTIMATE)
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scene [sta::find_scene $corner]
+    foreach {kind short} {signal signal clock clk} {
+      # The estimator gives ohm/m and F/m; set_wire_rc takes kohm/um and pF/um.
+      set r [est::wire_${short}_resistance $scene]
+      set c [est::wire_${short}_capacitance $scene]
+      set_wire_rc -corner $corner -$kind -resistance [expr {$r * 1e-9 * $detour}] \
+        -capacitance [expr {$c * 1e6 * $detour * $scale}]
+    }
+  }
+  log_cmd estimate_parasitics -placement
+}
+
 set spef_file [open $::env(ECO_SOURCE)/6_final.spef]
 set spef_text [read $spef_file]
 close $spef_file
+if {[info exists ::env(ECO_ESTIMATE)]} {
+  source $::env(ECO_SPEF_FILTER_TCL)
+  lassign [spef_filter_changed $spef_text $block] spef_text kept dropped
+  utl::info FLW 294 "extraction of $kept nets read; $dropped nets changed since, estimated"
+}
 
 foreach {corner scale} {slow 1.12 fast 0.88} {
   set corner_spef $::env(OBJECTS_DIR)/eco_$corner.spef
@@ -37,14 +78,6 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 unset spef_text
 
-# ============================================================================
-# Mode constraints
-# ============================================================================
-set ::clock_tree_built 1
-log_cmd read_sdc $::env(ECO_SDC_DIR)/spm_$mode.sdc
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
 puts "Before the $mode session"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -53,21 +86,55 @@ report_tns -digits 3
 # ============================================================================
 # Repair
 # ============================================================================
-log_cmd remove_fillers
-
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-if {"design" in $repair} {
-  log_cmd repair_design -match_cell_footprint -verbose
+# ECO_REPAIR lists the steps in their order: clock (eco_clock.tcl),
+# design, setup, hold. ECO_DESIGN_MARGIN gives repair_design a slew and
+# capacitance margin in percent.
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ns, 0.05 unset) leave room for
+# the change that routing the repaired placement again brings.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set design_margin {}
+if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
+  set design_margin [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
 }
-if {"setup" in $repair} {
-  log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
-}
-if {"hold" in $repair} {
-  log_cmd repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+foreach step $repair {
+  switch -- $step {
+    clock {
+      source $::env(ECO_CLOCK_TCL)
+      eco_clock_split_long_nets 800 250 sg13g2_buf_8
+      # ECO_PORT_SKEW bounds the gated registers' clock (ns past the mean).
+      if {[info exists ::env(ECO_PORT_SKEW)]} {
+        eco_clock_skew_gates_bounded {u_reorder/g_port*.u_release_gate/u_cell} 0.15 16 sg13g2_buf_2 \
+          core_clk $::env(ECO_PORT_SKEW)
+      } else {
+        eco_clock_skew_gates {u_reorder/g_port*.u_release_gate/u_cell} 0.15 1.0 16 sg13g2_buf_2
+      }
+      # The timer's worst-slack cache misses the edited clock network (it
+      # read -8.9 ns where the paths read -0.4): propagate the clocks again.
+      set_propagated_clock [all_clocks]
+      report_worst_slack -max -digits 3
+      report_worst_slack -min -digits 3
+      report_checks -path_delay max -fields {slew cap fanout} -digits 3
+      report_checks -path_delay min -fields {slew cap fanout} -digits 3
+    }
+    design {
+      log_cmd repair_design -match_cell_footprint {*}$design_margin -verbose
+    }
+    setup {
+      log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
+    }
+    hold {
+      log_cmd repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+    }
+    default {
+      utl::error FLW 293 "unknown ECO step $step"
+    }
+  }
 }
 
 # ============================================================================

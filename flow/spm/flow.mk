@@ -47,19 +47,20 @@ spm-finish:
 # round starts from the previous round's extraction.
 SPM_TOP_RESULTS_ROOT := $(SPM_TOP_WORK)/results/ihp-sg13g2/spm
 
-# $(1) source folder, $(2) variant
+# $(1) source folder, $(2) variant, $(3) the first session's steps, $(4)
+# settings of every session
 define spm_eco_round
 	mkdir -p $(SPM_TOP_RESULTS_ROOT)/$(2)
-	ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR="design setup hold" ECO_INPUT=$(1)/6_final.odb \
+	$(4) ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR="$(3)" ECO_INPUT=$(1)/6_final.odb \
 	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_func.odb \
 	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func run
-	ECO_SOURCE=$(1) ECO_MODE=capture ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_func.odb \
+	$(4) ECO_SOURCE=$(1) ECO_MODE=capture ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_func.odb \
 	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_capture.odb \
 	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_capture run
-	ECO_SOURCE=$(1) ECO_MODE=shift ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_capture.odb \
+	$(4) ECO_SOURCE=$(1) ECO_MODE=shift ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_capture.odb \
 	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_shift.odb \
 	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
-	ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR=setup ECO_CLEAR_ROUTES=1 ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_shift.odb \
+	$(4) ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR=setup ECO_CLEAR_ROUTES=1 ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_shift.odb \
 	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/4_cts.odb \
 	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_setup run
 	cp $(1)/4_cts.sdc $(1)/scan_chains.txt $(SPM_TOP_RESULTS_ROOT)/$(2)/
@@ -71,13 +72,30 @@ endef
 SPM_ECO_DEPS := flow/spm/eco.tcl constraints/spm_func.sdc constraints/spm_capture.sdc constraints/spm_shift.sdc
 
 spm-eco: spm-finish
-	$(MAKE) --no-print-directory -f $(SPM_TOP_DIR)/flow/spm/flow.mk $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds
+	$(MAKE) --no-print-directory -f $(SPM_TOP_DIR)/flow/spm/flow.mk $(SPM_TOP_RESULTS_ROOT)/eco3/6_final.gds
 
+# Rounds 1 and 2 repair against the extraction alone, where nets that
+# repair adds carry no wire at all (r22). Round 3 estimates those nets, and
+# edits the clock first: repeaters on leaf nets that span the die, useful
+# skew at the reorder ports' release gates (eco_clock.tcl).
 $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,design setup hold,)
 
 $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,design setup hold,)
+
+$(SPM_TOP_RESULTS_ROOT)/eco3/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds $(SPM_ECO_DEPS) \
+    flow/spm/eco_clock.tcl flow/spm/spef_filter.tcl
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco2,eco3,clock design setup hold design,ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=10)
+
+# Round 4 brings the release gates' registers back within 0.4 ns of the
+# mean clock arrival (round 3 took them 1.14 ns past it, over sign-off's
+# port skew bar of 0.5 ns), and repairs round 3's routed top again with
+# margins for the change that routing brings (round 3: +0.059 ns of setup
+# before routing, -0.526 ns after).
+$(SPM_TOP_RESULTS_ROOT)/eco4/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco3/6_final.gds $(SPM_ECO_DEPS) \
+    flow/spm/eco_clock.tcl flow/spm/spef_filter.tcl
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco3,eco4,clock design setup hold design,ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=10 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08 ECO_PORT_SKEW=0.4)
 
 spm-clean:
 	$(SPM_TOP_ORFS) clean_all

@@ -16,9 +16,12 @@ CLOCK_MODES      := func capture
 files_entry       = $(shell sed -n '/^\[files\]/,/^\[/s/^$(2) *= *"\(.*\)"/\1/p' $(1))
 GROUP_FINAL_ODB  := $(call files_entry,signoff/spm_group.toml,odb)
 TOP_FINAL_ODB    := $(call files_entry,signoff/spm.toml,odb)
-# A level's logs: its base run and every ECO round beside it
-flow_logs         = $(sort $(subst /results/,/logs/,$(dir $(1)) $(dir $(patsubst %/,%,$(dir $(1))))base/) \
-                      $(wildcard $(subst /results/,/logs/,$(dir $(patsubst %/,%,$(dir $(1)))))eco*/))
+# A level's logs: its base run and every ECO round beside it that had
+# finished when the final database was written (a later round is not in it)
+eco_rounds        = $(foreach round,$(wildcard $(dir $(patsubst %/,%,$(dir $(1))))eco*/), \
+                      $(if $(shell test -e $(round)6_final.odb && ! test $(round)6_final.odb -nt $(1) && echo in),$(round)))
+flow_logs         = $(sort $(subst /results/,/logs/,$(dir $(1)) $(dir $(patsubst %/,%,$(dir $(1))))base/ \
+                      $(call eco_rounds,$(1))))
 
 # The chains are stitched at placement, and an ECO keeps them.
 GROUP_SCAN_CHAINS ?= $(BUILD)/spm_group/results/ihp-sg13g2/spm_group/base/scan_chains.txt

@@ -41,6 +41,7 @@ r19  spm        global route        -0.017    -0.00     0.00       3,555     n/a
 r20  spm        routed, GDS         -3.137    not rec.  -2.090     138       n/a  1,036,327 (cells)          top_route.rst
 r21  spm        routed, GDS         -2.442    -414.5    -0.353     0         0    1,060,578 (cells)          top_route.rst
 r22  spm        ECO, routed, GDS    -0.908    -28.97    -0.002     0         0    1,073,310 (cells)          top_route.rst
+r23  spm        ECO, routed, GDS    -0.526    -12.01    -0.052     0         0    1,112,447 (cells)          top_route.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -88,7 +89,10 @@ its WNS and hold are sign-off's (the layout run on commit 28179c1), and its
 DRC column stays n/a because the router's 12,975 violations are counted by
 the routing check, not the deck. Run r21 was made on commit 651a62a and r22,
 the two rounds of the timing ECO on r21, on commit bafc675; their timing
-columns are sign-off's full runs, worst over every mode and corner.
+columns are sign-off's full runs, worst over every mode and corner. Run
+r23 is the third round of the ECO on r22, made with the flow that commit
+75c8b59 holds (before it was committed), with the same
+kind of figures; its layout picture is ``spm_route.png``.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

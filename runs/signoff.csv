@@ -8,16 +8,16 @@ spm,bench_workload_accesses_per_cycle,6.144
 spm,bench_workload_end_ns,30788
 spm,bench_workload_stall_rate,0.1463
 spm,bench_workload_start_ns,4700
-spm,cell_area_um2,1.07331e+06
+spm,cell_area_um2,1.11245e+06
 spm,core_area_um2,9.32644e+06
 spm,die_area_um2,9.46841e+06
 spm,excepted_endpoints,604
 spm,exceptions,21
-spm,hold_slack_ns,-0.001727
+spm,hold_slack_ns,-0.051992
 spm,max_delays_ns,8.695
 spm,period_ns,8.695
 spm,power_mw,153.367
-spm,setup_slack_ns,-0.907868
+spm,setup_slack_ns,-0.525927
 spm,synth_cells,34187
 spm,timed_endpoints,73433
 spm,wire_length_um,6.20504e+06

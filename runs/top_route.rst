@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r21
+.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r23
 .. ============================================================================
 
 ==========================================
@@ -480,7 +480,90 @@ shorten, and from the far groups' replies through the merge. They call for
 a change in structure, such as useful skew at the release gates or a
 register on the far replies, rather than another round.
 
-10. Findings
+10. Timing ECO, round 3 (r23)
+=============================
+
+Reading r22's paths showed why round 2 had not helped. Each ECO session
+read the extraction of the routed top and nothing else, so every net that
+repair added or rewired carried no wire at all in its timer: repair built
+fanout trees of ``sg13g2_buf_1`` over hundreds of microns (one drove
+0.21 pF with a slew of 1.3 ns at sign-off) and placed a wire buffer 400 um
+from the ``nand4_1`` that drives it (the 3.1 ns slews). A session now
+first estimates every net from the placement, scaled to the corner's
+capacitance, and then reads the extraction over it; the estimator renews
+each net that repair touches (``ECO_ESTIMATE``). Sessions after the first
+drop the extraction of nets whose pins have changed since
+(``spef_filter.tcl``: none of 55,047 on the routed database itself, 2,037
+after round 3's first session). Scaled by 1.3, for the detours of long
+routed nets, the estimate read the whole design 3 ns short and repair
+chased it; unscaled, it matched (-0.789 against the extraction's -0.908
+ns), and round 3 uses it unscaled.
+
+Two clock edits go first (``eco_clock.tcl``). Sign-off's clock slew of
+517 ps lay on two leaf nets of spine 3's lane 0, whose registers spread
+over 1,300 um below one buffer (the flow's own timer read 19 ps there,
+since its extraction does not reach nets whose names hold a '/'); each got
+a chain of seven ``buf_8`` repeaters that follows its sinks. And each
+reorder port's release gate got a chain of 5 to 11 ``buf_2`` ahead of its
+clock pin (useful skew), until its enable's setup held in the session's
+timer. Repair then took the session to +0.059 ns of setup and +0.050 ns of
+hold, with 2,262 hold buffers (the tool's message counts only its last
+pass: 1,360), mostly on the release registers, which the skew moved later
+than their data.
+
+Round 3 (``eco3``, 63 minutes; the router ended with no violation) and
+sign-off's full run:
+
+=====================  ===================  ===================
+Figure                 r22 (round 2)        r23 (round 3)
+=====================  ===================  ===================
+Setup, func, slow      -0.908 ns, 183 ep.   -0.526 ns, 57 ep.
+Setup, total           28.97 ns             12.01 ns
+Release gates, setup   -0.908 ns            +0.003 ns
+Hold, worst            -0.002 ns            -0.052 ns (14 ep., fast)
+Slew over the limit    32 pins              14 pins
+Fanout over 8          1 pin                none
+Clock slew, typical    516.7 ps, 9 pins     210.5 ps, 3 pins
+Port skew              pass                 1.144 ns, 256 registers
+Hold buffers (DB)      1,689                3,951
+Cell area              1,073,310 um2        1,112,447 um2
+Power, IR drop         153.4 mW, 0.209%     155.2 mW, 0.266%
+=====================  ===================  ===================
+
+Routing, antennas, DRC, LVS, power, IR drop, the bench on the final
+netlist and the constraint checks pass in both. The remaining setup misses
+run from ``u_group2`` ``rsp_valid`` through the reply merge into reorder
+entries; the hold misses from reorder entries into the release registers
+of port 4. The clock slew left is on the clock pin of one lockup latch
+(``g_lockup[2].g_chain[5]``), not investigated.
+
+The skew broke a bar that the session did not see: the release registers
+drive the read-data ports, and sign-off holds port registers within 0.5 ns
+of the clock's mean arrival. Round 3 took them 1.14 ns past it. Without
+the chains they sit about 0.3 ns past the mean already, so the bar leaves
+the gates some 0.1 ns of skew, against the 0.9 ns their enables need. A
+round 4 bounds the chains at 0.4 ns past the register that the
+constraints chose as the mean (``ECO_PORT_SKEW``); its first session's
+timer read the gates at -0.50 to -0.73 ns once the chains were shortened,
+and -0.224 ns after its setup repair, which sized 622 cells on those
+paths. The release enable's path (the scheduler's decision, about 8 ns of logic,
+to the gates in the west strip) needs a change in structure, such as a
+registered enable, rather than skew.
+
+The project's own checks on r23: flat timing across both levels reads
+setup -0.476 ns and hold -0.052 ns as sign-off does, and input hold in
+capture -0.302 ns at slow (-0.405 ns on r22), where the flat mean clock
+arrival moves the port budgets' reference. The group-pin skew check got
+worse at G3 (0.979 ns in func at slow, 0.584 ns on r22): the repeaters of
+spine 3's lane 0 delay registers that drive G3's request pins. The scan
+enable's hold against the four-cycle gap reads -0.010 ns at slow, on a
+spine 2 register. The hold-buffer share is 5.80% (3,951 delay cells, under
+8%), and the final-netlist shift, BIST and four-state runs pass. The
+log-count cross-check of hold buffers fails for a reason of the tool's:
+the resizer's message counts only its last pass (2,861 reported, 3,951 in
+the database).
+
+11. Findings
 ============
 
 The top's detailed routing converged once global routing used the kit's
@@ -491,5 +574,8 @@ routed top is clean in routing, antennas, DRC and LVS. The test modes'
 clock trees need balancing of their own, because the flow's constraints
 do not carry test_clk past the phase gates: the APB tree is balanced by a
 hook, and the remaining skew between phase gates shows in capture hold
-and in the group-pin skew check. Setup at the slow corner is 0.9 ns short
-on paths that need a structural change.
+and in the group-pin skew check. An ECO's timer must estimate the nets
+that repair adds: read against the extraction alone, repair works blind
+on them. Useful skew at the release gates meets their setup but moves the
+read-data port registers past the port skew bar, which bounds the skew to
+about 0.1 ns there; the release enable needs a change in structure.

@@ -42,6 +42,7 @@ r20  spm        routed, GDS         -3.137    not rec.  -2.090     138       n/a
 r21  spm        routed, GDS         -2.442    -414.5    -0.353     0         0    1,060,578 (cells)          top_route.rst
 r22  spm        ECO, routed, GDS    -0.908    -28.97    -0.002     0         0    1,073,310 (cells)          top_route.rst
 r23  spm        ECO, routed, GDS    -0.526    -12.01    -0.052     0         0    1,112,447 (cells)          top_route.rst
+r24  spm        ECO trial, GDS      -0.805    -9.62     -0.018     0         n/a  not recorded               top_route.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -92,7 +93,11 @@ the two rounds of the timing ECO on r21, on commit bafc675; their timing
 columns are sign-off's full runs, worst over every mode and corner. Run
 r23 is the third round of the ECO on r22, made with the flow that commit
 75c8b59 holds (before it was committed), with the same
-kind of figures; its layout picture is ``spm_route.png``.
+kind of figures; its layout picture is ``spm_route.png``. Run r24 is a
+fourth round on r23 with the same flow (target ``eco4/6_final.gds``), whose
+timing columns come from sign-off's parasitics, slack, electrical and
+clocks checks alone; its routing passed the router with no violation, and
+DRC was not run on it.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

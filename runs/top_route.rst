@@ -546,7 +546,24 @@ round 4 bounds the chains at 0.4 ns past the register that the
 constraints chose as the mean (``ECO_PORT_SKEW``); its first session's
 timer read the gates at -0.50 to -0.73 ns once the chains were shortened,
 and -0.224 ns after its setup repair, which sized 622 cells on those
-paths. The release enable's path (the scheduler's decision, about 8 ns of logic,
+paths. Round 4 (``eco4``, r24, 54 minutes, built by its own target and not
+part of ``make signoff``) was judged by sign-off's parasitics, slack,
+electrical and clocks checks alone (``--only``):
+
+=====================  ===================  ===================
+Figure                 r23 (round 3)        r24 (round 4)
+=====================  ===================  ===================
+Setup, func, slow      -0.526 ns, 57 ep.    -0.805 ns, 32 ep.
+Setup, total           12.01 ns             9.62 ns
+Worst setup path       G2 reply, entry      release gate
+Hold, worst            -0.052 ns (func)     -0.018 ns (capture)
+Port skew              1.144 ns             pass
+Clock slew, typical    210.5 ps, 3 pins     352.6 ps, 3 pins
+Slew over the limit    14 pins              20 pins
+=====================  ===================  ===================
+
+With the port skew bar kept, the release gates miss setup by 0.8 ns
+again. The release enable's path (the scheduler's decision, about 8 ns of logic,
 to the gates in the west strip) needs a change in structure, such as a
 registered enable, rather than skew.
 

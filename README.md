@@ -26,7 +26,10 @@ IR drop (0.266%), equivalence, crossings, the gate-level bench and mutants
 G2 into the reorder entries), hold (-0.052 ns at fast into port 4's release
 registers), port skew (1.144 ns on the release registers, which the useful
 skew at the release gates moved late), clock slew on one lockup latch and
-slew on 14 reply-lane pins. Every open item stands in
+slew on 14 reply-lane pins. A fourth round that keeps the release registers within
+the port skew bar (run r24, a trial judged by sign-off's timing checks
+alone) misses setup at the release gates by 0.805 ns instead: their
+enable path needs a change in structure. Every open item stands in
 `signoff/pending` with its figure, and the route runs are recorded in
 `runs/top_route.rst`.
 

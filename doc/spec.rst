@@ -93,8 +93,8 @@ reply register     t+7     group            reply crossbar output registered at 
                                             group's pins
 reorder write      t+8     top, west strip  reply written to entry *t* mod 16 of the
                                             port's reorder buffer
-release            t+14    top, west strip  entry loaded into the ``ls<p>_rdata``
-                                            register
+release            t+14    top, west strip  entry loaded into the port's release
+                                            register, which drives ``ls<p>_rdata``
 =================  ======  ===============  ==========================================
 
 A request can be served from array cycle *t+1* up to array cycle *t+6* and
@@ -140,7 +140,19 @@ last used by read *t-16*, which was released in array cycle *t-2*, before
 read *t* was issued. A reply can therefore be written whenever it arrives,
 including after a long stall, and no service rule waits for a free entry. The
 release register of port *p* is loaded from entry *t* mod 16 at the edge that
-begins array cycle *t+14*, when request *t* of port *p* was a read. The
+begins array cycle *t+14*, when request *t* of port *p* was a read.
+
+The release register does not wait for the scheduler's stall decision. It is
+loaded at every edge at which a read of its port is pending, also at an edge
+that begins a stall cycle. The pending read and its tag stay the same through
+the stall, so the edge that begins the array cycle loads the same entry again.
+A held register of 32 bits per port keeps the word of the last array cycle,
+and ``ls<p>_rdata`` is the held word while ``stall`` is high and the release
+register's word otherwise. The clock gate of the release register then takes
+its enable from the issued-read record alone. Its earlier enable, the stall
+register's next value, ran about 8 ns from the scheduler to the west strip
+and missed setup by 0.8 to 0.9 ns after routing, with or without useful skew
+within the port skew limit (runs r22 to r24). The
 issued-read record in the ingress is a shift register of 14 stages per port,
 advanced in array cycles. The
 deadline stall places every reorder write at least one edge before its
@@ -169,7 +181,8 @@ Instance            Module                Place               Function
 ``u_spine0..3``     ``spm_spine``         band, at group      request lanes of the group's banks and the two
                                           *g*'s pin edge      banks' access commands
 ``u_reorder``       ``spm_reorder``       west strip, merge   merge of the four groups' reply lanes, 8 ports
-                                          in the band         by 16 entries of 32 bits, release registers
+                                          in the band         by 16 entries of 32 bits, release and held
+                                                              registers
 ``u_counters``      ``spm_counters``      band, mailbox in    ``STALL_COUNT``, ``CONFLICT0..7``,
                                           the hub             ``BIST_RESULT``, mailbox core side
 ``u_apb``           ``spm_apb``           hub                 APB slave, ``STATUS``, ``CONTROL``, mailbox
@@ -278,7 +291,7 @@ Edge            Register              Contents
 *k+6*           reply register        ``rsp_valid`` and ``rsp_data`` per lane, with the top's read-tag
                                       pipeline presenting (valid, tag) per port in the same cycle
 *k+7*           reorder entry         entry [*p*][tag] written at the top
-release edge    ``ls<p>_rdata``       the edge that begins array cycle *t+14*
+release edge    release register      the edge that begins array cycle *t+14*, shown on ``ls<p>_rdata``
 ==============  ====================  ==================================================================
 
 An uncontended read is served in cycle *m+1* and written into the reorder
@@ -786,9 +799,8 @@ the testbench.
 
 The models fixed the following rules, which the RTL follows.
 
-1. The release register of array cycle *r* is loaded from the reorder entry
-   as it stands in cycle *r-1*, with the load enable taken from the stall
-   register's next value. A reply written at the release edge is too late, so
+1. The word released in array cycle *r* is the reorder entry as it stands in
+   cycle *r-1*. A reply written at the release edge is too late, so
    the reply is written at service plus 7 and the last service comes in the
    cycle before array cycle *t+7*, which leaves no spare cycle.
 2. Ages count array cycles only. The deadline test for cycle *n* uses the age

@@ -428,6 +428,7 @@ module spm
     .reply_tag    (reply_tag),
     .release_tag  (release_tag),
     .release_read (release_read),
+    .stall        (stall),
     .stall_next   (stall_next),
     .rdata        (ls_rdata)
   );

@@ -21,6 +21,7 @@ module spm_reorder
   // Release of the cycle that the next edge begins
   input  logic [TAG_BITS-1:0]                 release_tag,
   input  logic [PORTS-1:0]                    release_read,
+  input  logic                                stall,
   input  logic                                stall_next,
 
   output logic [PORTS*DATA_BITS-1:0]          rdata
@@ -33,6 +34,8 @@ module spm_reorder
     logic [DATA_BITS-1:0] entry [REORDER_ENTRIES];
     logic                 release_clock;
     logic [DATA_BITS-1:0] release_data;
+    logic                 held_clock;
+    logic [DATA_BITS-1:0] held_data;
 
     assign tag = reply_tag[p*TAG_BITS +: TAG_BITS];
 
@@ -73,12 +76,20 @@ module spm_reorder
     end
 
     // ========================================================================
-    // Release register
+    // Release and held registers
     // ========================================================================
 
+    // The release register is loaded from the entry at every edge with a
+    // pending release of this port, whether the cycle that the edge begins
+    // is an array cycle or a stall cycle. A pending release stays pending
+    // through stall cycles with the same tag, so the edge that begins its
+    // array cycle loads the same entry again, with any reply written since.
+    // The load therefore needs no word of the scheduler's stall decision,
+    // whose path to a clock gate in the west strip could not meet the period
+    // after routing.
     spm_clock_gate u_release_gate (
       .clk          (clk),
-      .enable       (release_read[p] && !stall_next),
+      .enable       (release_read[p]),
       .test_scan_en (test_scan_en),
       .gated_clk    (release_clock)
     );
@@ -91,7 +102,24 @@ module spm_reorder
       end
     end
 
-    assign rdata[p*DATA_BITS +: DATA_BITS] = release_data;
+    // The held register keeps the word of the last array cycle, which the
+    // port shows while stall is high.
+    spm_clock_gate u_held_gate (
+      .clk          (clk),
+      .enable       (!stall),
+      .test_scan_en (test_scan_en),
+      .gated_clk    (held_clock)
+    );
+
+    always_ff @(posedge held_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_data <= '0;
+      end else begin
+        held_data <= release_data;
+      end
+    end
+
+    assign rdata[p*DATA_BITS +: DATA_BITS] = stall ? held_data : release_data;
 
     // ========================================================================
     // Assertions

@@ -44,7 +44,7 @@ Step  Element                     Clock in shift             Bits
 7     lockup latch                ``group_clk[1]``, low      0
 8     ``u_group0`` chain *k*      phase 0                    718 or 719
 9     lockup latch                ``group_clk[0]``, low      0
-10    top segment *k*             phase 0                    1,285
+10    top segment *k*             phase 0                    1,327 or 1,328
 11    output gate, ``scan_out``   ``test_mode`` and
                                   ``test_scan_en``
 ====  ==========================  =========================  ===============
@@ -55,26 +55,27 @@ last bit of its group through that group's shift pulse.
 3. Chain lengths
 ================
 
-The lengths below are those of run r12 (top) and run r11 (group), read from
+The lengths below are those of run r25 (top) and run r11 (group), read from
 the chain files that the flows write, ``scan_chains.txt`` in each level's
 results. Chain 0 of each group has one flip-flop more than the others,
-since 4,309 flip-flops do not divide by six.
+since 4,309 flip-flops do not divide by six, and the top's 7,966 flip-flops
+leave segments 2 and 5 one shorter than the rest.
 
 =====  =======  =======  =======  =======  ===========  ==========
 Chain  Group 3  Group 2  Group 1  Group 0  Top segment  Total bits
 =====  =======  =======  =======  =======  ===========  ==========
-0      719      719      719      719      1,285        4,161
-1      718      718      718      718      1,285        4,157
-2      718      718      718      718      1,285        4,157
-3      718      718      718      718      1,285        4,157
-4      718      718      718      718      1,285        4,157
-5      718      718      718      718      1,285        4,157
+0      719      719      719      719      1,328        4,204
+1      718      718      718      718      1,328        4,200
+2      718      718      718      718      1,327        4,199
+3      718      718      718      718      1,328        4,200
+4      718      718      718      718      1,328        4,200
+5      718      718      718      718      1,327        4,199
 =====  =======  =======  =======  =======  ===========  ==========
 
 The first bit shifted in ends in the top segment's last flip-flop, next to
-the output gate. One load or unload takes 4,161 shifts of four ``test_clk``
-cycles, 166.4 us at the 10 ns ``test_clk`` period. Chains 1 to 5 are padded
-with four leading don't-care bits to the length of chain 0.
+the output gate. One load or unload takes 4,204 shifts of four ``test_clk``
+cycles, 168.2 us at the 10 ns ``test_clk`` period. Chains 1 to 5 are padded
+with four or five leading don't-care bits to the length of chain 0.
 
 4. Shift and capture protocol
 =============================

@@ -992,9 +992,12 @@ the budget of Section 4.2.
 10.5 RTL freeze
 ---------------
 
-The RTL is frozen at commit 022a03c. No RTL file has changed since, and the
-runs of both levels to the clock tree and beyond are made from it. The
-measured areas at the freeze are given in the following table.
+The RTL is frozen at commit e4ea52b. The bank group's RTL is that of the
+first freeze, commit 022a03c, from which runs r11 to r24 were made. Commit
+e4ea52b changed the release of the read-data ports (Section 2.4), because
+the release clock gates' enable missed setup after routing in every run
+from r22 to r24, and the runs from r25 on are made from it. The measured
+areas at the freeze are given in the following table.
 
 ===========================  ====================================  ===============
 Figure                       Value                                 Run
@@ -1003,13 +1006,12 @@ group outline                1,030.56 x 1,013.04 um (1.044 mm2)    r11, r15
 group standard cells         465,265 um2, 51.89% of the core with  r15
                              the two SRAMs (60.63% with the tree
                              and repair cells)
-top standard cells, placed   828,001 um2 in 46,578 cells           r14
+top standard cells, placed   936,987 um2 in 49,911 cells           r25
 die outline                  L in a 3,640.8 x 2,600.6 um box,      r14
                              notch 20%, 7.575 mm2
 ===========================  ====================================  ===============
 
 The die outline follows from the group outline at 52% utilization and the
-band's cut, as Section 6 describes. The top's open setup paths (Run
-Record) are to be closed in the layout; an RTL change for them would end
-the freeze and be recorded here.
+band's cut, as Section 6 describes. A further RTL change would end the
+freeze and be recorded here.
 

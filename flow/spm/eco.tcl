@@ -107,13 +107,6 @@ foreach step $repair {
     clock {
       source $::env(ECO_CLOCK_TCL)
       eco_clock_split_long_nets 800 250 sg13g2_buf_8
-      # ECO_PORT_SKEW bounds the gated registers' clock (ns past the mean).
-      if {[info exists ::env(ECO_PORT_SKEW)]} {
-        eco_clock_skew_gates_bounded {u_reorder/g_port*.u_release_gate/u_cell} 0.15 16 sg13g2_buf_2 \
-          core_clk $::env(ECO_PORT_SKEW)
-      } else {
-        eco_clock_skew_gates {u_reorder/g_port*.u_release_gate/u_cell} 0.15 1.0 16 sg13g2_buf_2
-      }
       # The timer's worst-slack cache misses the edited clock network (it
       # read -8.9 ns where the paths read -0.4): propagate the clocks again.
       set_propagated_clock [all_clocks]

@@ -69,33 +69,25 @@ define spm_eco_round
 	$(SPM_TOP_ORFS) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endef
 
-SPM_ECO_DEPS := flow/spm/eco.tcl constraints/spm_func.sdc constraints/spm_capture.sdc constraints/spm_shift.sdc
+SPM_ECO_DEPS := flow/spm/eco.tcl flow/spm/eco_clock.tcl flow/spm/spef_filter.tcl \
+                constraints/spm_func.sdc constraints/spm_capture.sdc constraints/spm_shift.sdc
 
 spm-eco: spm-finish
-	$(MAKE) --no-print-directory -f $(SPM_TOP_DIR)/flow/spm/flow.mk $(SPM_TOP_RESULTS_ROOT)/eco3/6_final.gds
+	$(MAKE) --no-print-directory -f $(SPM_TOP_DIR)/flow/spm/flow.mk $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds
 
-# Rounds 1 and 2 repair against the extraction alone, where nets that
-# repair adds carry no wire at all (r22). Round 3 estimates those nets, and
-# edits the clock first: repeaters on leaf nets that span the die, useful
-# skew at the reorder ports' release gates (eco_clock.tcl).
+# Every session estimates the nets that repair adds or changes before it
+# reads the extraction over them: against the extraction alone, repair
+# worked blind on them (r22). The clock step puts repeaters on leaf nets
+# that span the die (eco_clock.tcl). The margins leave room for the change
+# that routing the repaired placement again brings (r23: +0.059 ns of setup
+# before routing, -0.526 ns after).
+SPM_ECO_SETTINGS := ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=10 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08
+
 $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,design setup hold,)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,clock design setup hold design,$(SPM_ECO_SETTINGS))
 
 $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,design setup hold,)
-
-$(SPM_TOP_RESULTS_ROOT)/eco3/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds $(SPM_ECO_DEPS) \
-    flow/spm/eco_clock.tcl flow/spm/spef_filter.tcl
-	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco2,eco3,clock design setup hold design,ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=10)
-
-# Round 4 brings the release gates' registers back within 0.4 ns of the
-# mean clock arrival (round 3 took them 1.14 ns past it, over sign-off's
-# port skew bar of 0.5 ns), and repairs round 3's routed top again with
-# margins for the change that routing brings (round 3: +0.059 ns of setup
-# before routing, -0.526 ns after).
-$(SPM_TOP_RESULTS_ROOT)/eco4/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco3/6_final.gds $(SPM_ECO_DEPS) \
-    flow/spm/eco_clock.tcl flow/spm/spef_filter.tcl
-	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco3,eco4,clock design setup hold design,ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=10 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08 ECO_PORT_SKEW=0.4)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,clock design setup hold design,$(SPM_ECO_SETTINGS))
 
 spm-clean:
 	$(SPM_TOP_ORFS) clean_all

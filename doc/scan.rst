@@ -110,6 +110,12 @@ only the test clock.
 ``scan_out`` is forced low whenever ``test_mode`` or ``test_scan_en`` is
 low.
 
+Each ``ls<p>_rdata`` bit shows the port's held register while ``stall`` is
+high and its release register otherwise, so a pattern observes one of the
+two at the pins. The stall register's flip-flop
+(``u_scheduler/stall``) holds the complement of ``stall``, because the kit
+has no flip-flop with an asynchronous set.
+
 4.3 Timing
 ----------
 

@@ -11,11 +11,13 @@
 #   capture K POS pin NAME BIT ENABLE_KIND ENABLE_A ENABLE_B
 #   capture K POS flop K2 POS2 ENABLE_KIND ENABLE_A ENABLE_B
 #   observe K POS NAME BIT
+#   observe K POS NAME BIT when K2 POS2 VALUE
 # A capture line names the flip-flop's D source, taken from the RTL: a pin
 # for the pin registers, or another flip-flop for registers that drive a
 # pin of the group. Its value is taken only while the enable (a pin, a
 # flip-flop or none) is 1, else the flip-flop keeps its loaded bit. An
-# observe line names an output that comes straight from the flip-flop.
+# observe line names an output that comes straight from the flip-flop, or
+# with "when" only while the select flip-flop K2 POS2 holds VALUE.
 
 set chain_count 6
 set groups      4
@@ -28,9 +30,13 @@ proc fail {message} {
 # ============================================================================
 # Scan description
 # ============================================================================
-# Returns a dict: chain -> {head NAME flops {names}}. Names lose the
-# backslashes of escaped brackets and the suffix that synthesis gives a
-# flip-flop's cell ($_DFF_P_ and the like).
+# Returns a dict: chain -> {head NAME count N names {names} inverted
+# {names}}. Names lose the backslashes of escaped brackets and the suffix
+# that synthesis gives a flip-flop's cell ($_DFF_P_ and the like).
+# The kit has no flip-flop with an asynchronous set, so synthesis builds a
+# register that resets to 1 ($_DFF_PN1_, $_DFFE_PN1P_) from a reset
+# flip-flop with inverters at D and Q. Such a flip-flop holds the complement
+# of the register, and its name is also listed under inverted.
 proc read_chains {file_name} {
   global chain_count
   if {[catch {open $file_name r} channel]} {
@@ -46,7 +52,7 @@ proc read_chains {file_name} {
         fail "$file_name:$line_number: chain $current has no scan_out line"
       }
       set current $k
-      dict set chains $k [dict create head [string map {\\ {}} $head] count $count names {}]
+      dict set chains $k [dict create head [string map {\\ {}} $head] count $count names {} inverted {}]
     } elseif {$current >= 0 && $line eq "  scan_out\[$current\]"} {
       set names [dict get $chains $current names]
       if {[llength $names] != [dict get $chains $current count]} {
@@ -55,9 +61,13 @@ proc read_chains {file_name} {
       set current -1
     } elseif {$current >= 0 && [regexp {^  (\S+)$} $line -> name]} {
       set name [string map {\\ {}} $name]
+      set preset [regexp {\$_DFFE?_[PN][PN]1[PN]?_$} $name]
       regsub {\$_[A-Z0-9_]+$} $name {} name
       dict with chains $current {
         lappend names $name
+        if {$preset} {
+          lappend inverted $name
+        }
       }
     } elseif {[string trim $line] ne ""} {
       fail "$file_name:$line_number: unexpected line '$line'"
@@ -134,14 +144,23 @@ set top_captures {
 }
 set top_capture_count 336
 
-# Top outputs
+# Top outputs: {pattern pin bit select select_value}
+# Each read-data bit shows the release register while stall is 0 and the
+# held register while it is 1.
 set top_observes {
-  {{^u_reorder/g_port\[(\d+)\]\.release_data\[(\d+)\]$} ls_rdata   {32 * $a + $b}}
-  {{^u_apb/apb_rdata\[(\d+)\]$}                         apb_rdata  {$a}}
-  {{^u_apb/apb_ready$}                                  apb_ready  0}
-  {{^u_apb/apb_slverr$}                                 apb_slverr 0}
+  {{^u_reorder/g_port\[(\d+)\]\.release_data\[(\d+)\]$} ls_rdata   {32 * $a + $b} stall 0}
+  {{^u_reorder/g_port\[(\d+)\]\.held_data\[(\d+)\]$}    ls_rdata   {32 * $a + $b} stall 1}
+  {{^u_apb/apb_rdata\[(\d+)\]$}                         apb_rdata  {$a}           -     -}
+  {{^u_apb/apb_ready$}                                  apb_ready  0              -     -}
+  {{^u_apb/apb_slverr$}                                 apb_slverr 0              -     -}
 }
-set top_observe_count 290
+set top_observe_count 546
+
+# Select registers, by the names that synthesis may give them. The stall
+# register drives the stall pin, so its flip-flop may take the pin's name.
+set top_selects {
+  stall {u_scheduler/stall stall}
+}
 
 # Registers at the top that drive a group pin, by group pin. Synthesis may
 # merge bist_ren and bist_check, which the RTL computes alike, so either
@@ -267,9 +286,34 @@ if {$level eq "group"} {
     lassign $values pin bit
     lappend lines "capture [join $place] pin $pin $bit none - -"
   }
+
+  # Select flip-flops: {chain position inverted}
+  set select_place [dict create]
+  dict for {select candidates} $top_selects {
+    set found {}
+    foreach candidate $candidates {
+      if {[dict exists $top_places $candidate]} {
+        lappend found $candidate
+      }
+    }
+    if {[llength $found] != 1} {
+      fail "[llength $found] of the select registers {$candidates} found in the scan description, 1 expected"
+    }
+    set flop [lindex $found 0]
+    lassign [dict get $top_places $flop] select_chain select_position
+    set inverted [expr {$flop in [dict get $top_chains $select_chain inverted]}]
+    dict set select_place $select [list $select_chain $select_position $inverted]
+  }
+
   foreach item [match_rules $top_places $top_observes $top_observe_count "top output registers"] {
     lassign $item name place values
-    lappend lines "observe [join $place] [join $values]"
+    lassign $values pin bit select select_value
+    if {$select eq "-"} {
+      lappend lines "observe [join $place] $pin $bit"
+    } else {
+      lassign [dict get $select_place $select] select_chain select_position inverted
+      lappend lines "observe [join $place] $pin $bit when $select_chain $select_position [expr {$select_value ^ $inverted}]"
+    }
   }
 
   # Group pin registers capture the top registers that drive their pins.

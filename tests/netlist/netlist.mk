@@ -14,9 +14,11 @@ NETLIST_TOP_STAGE     ?= 6_final
 # The group's final netlist is the one its sign-off configuration names,
 # after the ECO; its chains are those stitched at placement. The top's
 # final database and its chains lie in the folder that its configuration
-# names.
+# names. An earlier top stage exists only in the flow's base folder, since
+# the ECO variants start from the routed database.
 NETLIST_GROUP_ODB     := $(shell sed -n '/^\[files\]/,/^\[/s/^odb *= *"\(.*\)"/\1/p' signoff/spm_group.toml)
-NETLIST_TOP_RESULTS   := $(patsubst %/,%,$(dir $(shell sed -n '/^\[files\]/,/^\[/s/^odb *= *"\(.*\)"/\1/p' signoff/spm.toml)))
+NETLIST_TOP_FINAL     := $(patsubst %/,%,$(dir $(shell sed -n '/^\[files\]/,/^\[/s/^odb *= *"\(.*\)"/\1/p' signoff/spm.toml)))
+NETLIST_TOP_RESULTS   := $(if $(filter 6_final,$(NETLIST_TOP_STAGE)),$(NETLIST_TOP_FINAL),$(BUILD)/spm/results/ihp-sg13g2/spm/base)
 NETLIST_GROUP_NETLIST := $(NETLIST_GROUP_ODB:.odb=.v)
 NETLIST_THREADS       ?= 2
 

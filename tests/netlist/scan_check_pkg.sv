@@ -28,16 +28,27 @@ package scan_check_pkg;
     source_t enable;
   } capture_t;
 
+  // A selected output shows the flip-flop only while the select flip-flop
+  // holds select_value.
   typedef struct {
     int    chain;
     int    position;
     string pin;
     int    index;
+    bit    selected;
+    int    select_chain;
+    int    select_position;
+    bit    select_value;
   } observe_t;
+
+  typedef string words_t[$];
 
   // ==========================================================================
   // Chain map, as chain_map.tcl writes it
   // ==========================================================================
+  // Lines are split into words and every number is checked before it is
+  // converted, because Verilator's $sscanf takes a word such as "x" or "-"
+  // for a number.
   class chain_map;
     int       flops   [CHAINS];
     int       latches [CHAINS];
@@ -47,19 +58,12 @@ package scan_check_pkg;
 
     // Returns an empty string, or the reason why the map is unusable.
     function string read(string file_name);
-      int    channel;
-      string keyword;
-      int    count;
-      int    chain;
-      int    position;
-      string data_kind;
-      string data_a;
-      string data_b;
-      string enable_kind;
-      string enable_a;
-      string enable_b;
-      string pin;
-      int    index;
+      int       channel;
+      string    line;
+      words_t   words;
+      int       line_number;
+      int       chain;
+      int       position;
       capture_t capture;
       observe_t observe;
       bit       seen [CHAINS];
@@ -68,42 +72,60 @@ package scan_check_pkg;
       if (channel == 0) begin
         return $sformatf("cannot read %s", file_name);
       end
-      longest = 0;
-      while ($fscanf(channel, "%s", keyword) == 1) begin
-        if (keyword == "chain") begin
-          count = $fscanf(channel, "%d %d %d", chain, position, index);
-          if (count != 3 || chain < 0 || chain >= CHAINS || position <= 0 || position > MAX_FLOPS) begin
-            return $sformatf("%s: bad chain line", file_name);
+      longest     = 0;
+      line_number = 0;
+      while ($fgets(line, channel) > 0) begin
+        line_number++;
+        words = split(line);
+        if (words.size() == 0) begin
+          continue;
+        end
+
+        if (words[0] == "chain") begin
+          if (words.size() != 4 || !numbers(words, 1, 3)) begin
+            return $sformatf("%s:%0d: bad chain line", file_name, line_number);
+          end
+          chain    = words[1].atoi();
+          position = words[2].atoi();
+          if (chain >= CHAINS || position == 0 || position > MAX_FLOPS) begin
+            return $sformatf("%s:%0d: bad chain line", file_name, line_number);
           end
           flops[chain]   = position;
-          latches[chain] = index;
+          latches[chain] = words[3].atoi();
           seen[chain]    = 1'b1;
           if (position > longest) begin
             longest = position;
           end
-        end else if (keyword == "capture") begin
-          count = $fscanf(channel, "%d %d %s %s %s %s %s %s", chain, position,
-                          data_kind, data_a, data_b, enable_kind, enable_a, enable_b);
-          if (count != 8) begin
-            return $sformatf("%s: bad capture line", file_name);
+
+        end else if (words[0] == "capture") begin
+          if (words.size() != 9 || !numbers(words, 1, 2)
+              || !parse_source(words[3], words[4], words[5], capture.data)
+              || !parse_source(words[6], words[7], words[8], capture.enable)
+              || capture.data.kind == SOURCE_NONE) begin
+            return $sformatf("%s:%0d: bad capture line", file_name, line_number);
           end
-          capture.chain    = chain;
-          capture.position = position;
-          capture.data     = parse_source(data_kind, data_a, data_b);
-          capture.enable   = parse_source(enable_kind, enable_a, enable_b);
+          capture.chain    = words[1].atoi();
+          capture.position = words[2].atoi();
           captures.push_back(capture);
-        end else if (keyword == "observe") begin
-          count = $fscanf(channel, "%d %d %s %d", chain, position, pin, index);
-          if (count != 4) begin
-            return $sformatf("%s: bad observe line", file_name);
+
+        end else if (words[0] == "observe") begin
+          if (!(words.size() == 5 && numbers(words, 1, 2) && numbers(words, 4, 4))
+              && !(words.size() == 9 && numbers(words, 1, 2) && numbers(words, 4, 4) && words[5] == "when"
+                   && numbers(words, 6, 8) && words[8] inside {"0", "1"})) begin
+            return $sformatf("%s:%0d: bad observe line", file_name, line_number);
           end
-          observe.chain    = chain;
-          observe.position = position;
-          observe.pin      = pin;
-          observe.index    = index;
+          observe.chain    = words[1].atoi();
+          observe.position = words[2].atoi();
+          observe.pin      = words[3];
+          observe.index    = words[4].atoi();
+          observe.selected        = words.size() == 9;
+          observe.select_chain    = observe.selected ? words[6].atoi() : 0;
+          observe.select_position = observe.selected ? words[7].atoi() : 0;
+          observe.select_value    = observe.selected && words[8] == "1";
           observes.push_back(observe);
+
         end else begin
-          return $sformatf("%s: unknown keyword %s", file_name, keyword);
+          return $sformatf("%s:%0d: unknown keyword %s", file_name, line_number, words[0]);
         end
       end
       $fclose(channel);
@@ -116,22 +138,88 @@ package scan_check_pkg;
       if (captures.size() == 0) begin
         return $sformatf("%s: no known capture", file_name);
       end
+
+      // Every position named must lie on its chain.
+      foreach (captures[i]) begin
+        capture_t item = captures[i];
+        if (!on_chain(item.chain, item.position)
+            || (item.data.kind == SOURCE_FLOP && !on_chain(item.data.chain, item.data.position))
+            || (item.enable.kind == SOURCE_FLOP && !on_chain(item.enable.chain, item.enable.position))) begin
+          return $sformatf("%s: a capture line of chain %0d bit %0d names a bit outside the chains", file_name,
+                           item.chain, item.position);
+        end
+      end
+      foreach (observes[i]) begin
+        observe_t item = observes[i];
+        if (!on_chain(item.chain, item.position)
+            || (item.selected && !on_chain(item.select_chain, item.select_position))) begin
+          return $sformatf("%s: an observe line of chain %0d bit %0d names a bit outside the chains", file_name,
+                           item.chain, item.position);
+        end
+      end
       return "";
     endfunction
 
-    static function source_t parse_source(string kind, string a, string b);
-      source_t source;
+    function bit on_chain(int chain, int position);
+      return chain < CHAINS && position < flops[chain];
+    endfunction
+
+    static function words_t split(string line);
+      words_t words;
+      string  word = "";
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] inside {" ", "\t", "\n", "\r"}) begin
+          if (word != "") begin
+            words.push_back(word);
+          end
+          word = "";
+        end else begin
+          word = {word, line[i]};
+        end
+      end
+      if (word != "") begin
+        words.push_back(word);
+      end
+      return words;
+    endfunction
+
+    // Words first to last are unsigned decimal numbers
+    static function bit numbers(words_t words, int first, int last);
+      for (int w = first; w <= last; w++) begin
+        if (words[w].len() == 0 || words[w].len() > 9) begin
+          return 1'b0;
+        end
+        for (int i = 0; i < words[w].len(); i++) begin
+          if (!(words[w][i] inside {["0":"9"]})) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    static function bit parse_source(string kind, string a, string b, output source_t source);
+      words_t pair = '{a, b};
       source.kind = SOURCE_NONE;
+      if (kind == "none") begin
+        return a == "-" && b == "-";
+      end
+      if (!numbers(pair, 1, 1)) begin
+        return 1'b0;
+      end
       if (kind == "pin") begin
         source.kind  = SOURCE_PIN;
         source.pin   = a;
         source.index = b.atoi();
-      end else if (kind == "flop") begin
+        return 1'b1;
+      end
+      if (kind == "flop" && numbers(pair, 0, 0)) begin
         source.kind     = SOURCE_FLOP;
         source.chain    = a.atoi();
         source.position = b.atoi();
+        return 1'b1;
       end
-      return source;
+      return 1'b0;
     endfunction
   endclass
 

@@ -141,14 +141,17 @@ module scan_top_tb;
   // One shift: scan_out is sampled before the phase-0 pulse, after which
   // it changes, and scan_in is set up before the phase-3 pulse, on which
   // group 3 samples it.
+  task automatic shift_value(bit [CHAINS-1:0] value);
+    record.shifted_out.push_back(scan_out);
+    record.shifted_in.push_back(value);
+    repeat (3) test_cycle();
+    scan_in = value;
+    test_cycle();
+  endtask
+
   task automatic shift(int count);
     for (int n = 0; n < count; n++) begin
-      bit [CHAINS-1:0] value = CHAINS'($urandom);
-      record.shifted_out.push_back(scan_out);
-      record.shifted_in.push_back(value);
-      repeat (3) test_cycle();
-      scan_in = value;
-      test_cycle();
+      shift_value(CHAINS'($urandom));
     end
   endtask
 
@@ -175,23 +178,84 @@ module scan_top_tb;
     end
   endtask
 
-  // Every output register drives its pin directly, so the pin shows the
-  // loaded bit.
-  task automatic check_outputs();
-    int errors = 0;
+  // Random load, with every select flip-flop loaded with the complement of
+  // its last bit. The bit that ends at position p is shifted in p shifts
+  // before the end of the load.
+  task automatic load_inverted_selects();
+    bit [CHAINS-1:0] values [] = new[map.longest];
+    foreach (values[n]) begin
+      values[n] = CHAINS'($urandom);
+    end
     foreach (map.observes[i]) begin
       observe_t item = map.observes[i];
-      logic     value = pin_bit(item.pin, item.index);
+      if (item.selected) begin
+        int              n     = map.longest - 1 - item.select_position;
+        bit [CHAINS-1:0] value = values[n];
+        value[item.select_chain] = !loaded[item.select_chain][item.select_position];
+        values[n]                = value;
+      end
+    end
+    foreach (values[n]) begin
+      shift_value(values[n]);
+    end
+  endtask
+
+  // Every output register drives its pin directly, so the pin shows the
+  // loaded bit. A selected output is checked only while its select
+  // flip-flop holds the select value.
+  int observe_checks [];
+
+  task automatic check_outputs();
+    int errors  = 0;
+    int checked = 0;
+    foreach (map.observes[i]) begin
+      observe_t item = map.observes[i];
+      logic     value;
+      if (item.selected && loaded[item.select_chain][item.select_position] != item.select_value) begin
+        continue;
+      end
+      value = pin_bit(item.pin, item.index);
+      checked++;
+      observe_checks[i]++;
       if (value !== loaded[item.chain][item.position]) begin
         if (errors < 10) begin
-          $display("output %s[%0d] reads %b, chain %0d bit %0d was loaded with %b", item.pin, item.index,
-                   value, item.chain, item.position, loaded[item.chain][item.position]);
+          $display("output %s[%0d] reads %b, chain %0d bit %0d was loaded with %b%s", item.pin, item.index,
+                   value, item.chain, item.position, loaded[item.chain][item.position],
+                   item.selected ? $sformatf(" (select chain %0d bit %0d at %b)", item.select_chain,
+                                             item.select_position, item.select_value) : "");
         end
         errors++;
       end
     end
-    $display("outputs: %0d of %0d show their loaded register", map.observes.size() - errors, map.observes.size());
+    $display("outputs: %0d of %0d checked show their loaded register, %0d skipped on their select",
+             checked - errors, checked, map.observes.size() - checked);
     failures += errors;
+  endtask
+
+  // Every selected output must have been checked in one of the loads, so
+  // that both sides of each select are seen.
+  int selected;
+
+  task automatic check_select_coverage();
+    int unchecked = 0;
+    selected = 0;
+    foreach (map.observes[i]) begin
+      observe_t item = map.observes[i];
+      if (!item.selected) begin
+        continue;
+      end
+      selected++;
+      if (observe_checks[i] == 0) begin
+        if (unchecked < 10) begin
+          $display("selected output %s[%0d] from chain %0d bit %0d never checked, select chain %0d bit %0d = %b",
+                   item.pin, item.index, item.chain, item.position, item.select_chain, item.select_position,
+                   item.select_value);
+        end
+        unchecked++;
+      end
+    end
+    $display("selected outputs: %0d of %0d checked in at least one load", selected - unchecked, selected);
+    failures += unchecked;
   endtask
 
   // Expected state after one capture pulse, where the map knows it
@@ -289,10 +353,15 @@ module scan_top_tb;
     test_mode = 1'b1;
     set_scan_enable(1'b1);
 
-    // Load
+    // Two loads, the second with every select flip-flop inverted
+    observe_checks = new[map.observes.size()];
     shift(map.longest);
     note_loaded();
     check_outputs();
+    load_inverted_selects();
+    note_loaded();
+    check_outputs();
+    check_select_coverage();
 
     // Capture of random port values
     ls_valid  = 8'($urandom);
@@ -325,8 +394,8 @@ module scan_top_tb;
     check_flush();
 
     if (failures == 0) begin
-      $display("SCAN PASS: %0d chains, %0d known captures, %0d outputs", CHAINS, map.captures.size(),
-               map.observes.size());
+      $display("SCAN PASS: %0d chains, %0d known captures, %0d outputs, %0d of them selected", CHAINS,
+               map.captures.size(), map.observes.size(), selected);
     end else begin
       $display("SCAN FAIL: %0d errors", failures);
     end

@@ -157,6 +157,29 @@ puts -nonewline $messages
 if {$status} {
   stop "cannot read [file tail $sdc]: $message"
 }
+
+# Port budgets count from the top's mean clock arrival. In the flat design
+# the groups' registers would join that mean and move the reference (input
+# hold -0.302 ns in capture on r23 against sign-off's pass), so each port
+# delay is taken as the top's sign-off run resolved it for this mode and
+# corner, with its reference pin.
+if {$flat && $mode in {func shift capture bist}} {
+  set resolved [existing $top_run/timing/$mode/$corner/effective.sdc]
+  set file [open $resolved]
+  set delays [lsearch -all -inline -regexp [split [read $file] \n] {^set_(input|output)_delay }]
+  close $file
+  if {[llength $delays] == 0} {
+    stop "no port delay in $resolved"
+  }
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  foreach delay $delays {
+    eval $delay
+  }
+  report "$label port_budgets" 1 \
+    [format "%d port delays with their reference pins from %s" [llength $delays] [file tail [file dirname $resolved]]]
+}
+
 cd $out
 
 # A warning here means that a constraint written for one level matches

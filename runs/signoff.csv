@@ -23,8 +23,8 @@ spm,timed_endpoints,73433
 spm,wire_length_um,6.20504e+06
 spm_group,bench_cycles,3746
 spm_group,bench_hotbank_stall_rate,0.8515
-spm_group,bench_shift_end_ns,23161
-spm_group,bench_shift_start_ns,3121
+spm_group,bench_shift_end_ns,24651
+spm_group,bench_shift_start_ns,4611
 spm_group,bench_spread_accesses_per_cycle,8
 spm_group,bench_workload_accesses_per_cycle,6.144
 spm_group,bench_workload_end_ns,30788

@@ -102,11 +102,55 @@ set design_margin {}
 if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
   set design_margin [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
 }
+# Rebuffer cells that drive exactly one rebuffer cell, followed to the end
+# of each chain
+proc rebuffer_chains {shortest} {
+  set next [dict create]
+  set fed  [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [lindex [split [$inst getName] /] end]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [$other getInst]
+        }
+      }
+      set load [lindex $loads 0]
+      if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 &&
+          [string match rebuffer* [lindex [split [$load getName] /] end]]} {
+        dict set next [$inst getName] [$load getName]
+        dict set fed [$load getName] 1
+      }
+    }
+  }
+  set names {}
+  dict for {head successor} $next {
+    if {[dict exists $fed $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $shortest} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+
 foreach step $repair {
   switch -- $step {
     clock {
       source $::env(ECO_CLOCK_TCL)
-      eco_clock_split_long_nets 800 250 sg13g2_buf_8
+      eco_clock_split_long_nets 800 250 sg13g2_buf_8 [info exists ::env(ECO_CLOCK_GATED_NETS)]
       # The timer's worst-slack cache misses the edited clock network (it
       # read -8.9 ns where the paths read -0.4): propagate the clocks again.
       set_propagated_clock [all_clocks]
@@ -123,6 +167,21 @@ foreach step $repair {
     }
     hold {
       log_cmd repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+    }
+    unchain {
+      # Setup repair strings rebuffer cells in series on side paths, which
+      # routing can then make critical (round 1 of r26: 28 sg13g2_buf_1 in a
+      # row, 3 ns on a scheduler path). Chains of four or more go, and setup
+      # is repaired again without buffering.
+      set chained [rebuffer_chains 4]
+      foreach name $chained {
+        remove_buffers [get_cells $name]
+      }
+      utl::info FLW 305 "[llength $chained] rebuffer cells in chains of four or more removed"
+      if {[llength $chained]} {
+        log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+          -match_cell_footprint -verbose
+      }
     }
     default {
       utl::error FLW 293 "unknown ECO step $step"

@@ -72,14 +72,14 @@ proc eco_clock_buffer {net loads location cell} {
 # Long leaf nets
 # ----------------------------------------------------------------------------
 # A leaf net of the clock network (one that reaches a register's clock
-# pin), or a net that a clock-gating cell drives, whose farthest sink lies
-# more than reach um from its driver. Sinks within step/2 of the current
+# pin), or with gated set a net that a clock-gating cell drives, whose
+# farthest sink lies more than reach um from its driver. Sinks within step/2 of the current
 # driver stay on it; the rest move behind a repeater placed toward the
 # nearest of them, at most step um away. The tree builder leaves a phase
 # gate's output unbuffered where its group's clock mux is the only sink
 # (r25: shift_clk[2], 1,450 um and 355 fF on an sg13g2_slgcp_1, limit
 # 300 fF).
-proc eco_clock_split_long_nets {reach step cell} {
+proc eco_clock_split_long_nets {reach step cell gated} {
   set nets {}
   foreach net [$::eco_clock_block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
@@ -91,7 +91,7 @@ proc eco_clock_split_long_nets {reach step cell} {
     }
     set origin [eco_clock_point $driver]
     set far 0.0
-    set leaf [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]
+    set leaf [expr {$gated && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]}]
     foreach iterm [eco_clock_loads $net] {
       set far [expr {max($far, [eco_clock_distance $origin [eco_clock_point $iterm]])}]
       if {[[[$iterm getInst] getMaster] isBlock]} {

@@ -48,7 +48,7 @@ spm-finish:
 SPM_TOP_RESULTS_ROOT := $(SPM_TOP_WORK)/results/ihp-sg13g2/spm
 
 # $(1) source folder, $(2) variant, $(3) the first session's steps, $(4)
-# settings of every session
+# settings of every session, $(5) the last session's steps
 define spm_eco_round
 	mkdir -p $(SPM_TOP_RESULTS_ROOT)/$(2)
 	$(4) ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR="$(3)" ECO_INPUT=$(1)/6_final.odb \
@@ -60,7 +60,7 @@ define spm_eco_round
 	$(4) ECO_SOURCE=$(1) ECO_MODE=shift ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_capture.odb \
 	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_shift.odb \
 	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift run
-	$(4) ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR=setup ECO_CLEAR_ROUTES=1 ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_shift.odb \
+	$(4) ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR="$(5)" ECO_CLEAR_ROUTES=1 ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_shift.odb \
 	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/4_cts.odb \
 	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_setup run
 	cp $(1)/4_cts.sdc $(1)/scan_chains.txt $(SPM_TOP_RESULTS_ROOT)/$(2)/
@@ -84,10 +84,14 @@ spm-eco: spm-finish
 SPM_ECO_SETTINGS := ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=10 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08
 
 $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,clock design setup hold design,$(SPM_ECO_SETTINGS))
+	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,clock design setup hold design,$(SPM_ECO_SETTINGS),setup)
 
+# Round 2 also takes out the chains of rebuffer cells that setup repair
+# strings (round 1: 28 in a row on a scheduler path, -0.587 ns after
+# routing), and buffers long nets that a clock gate drives (r25: shift clock
+# 2's phase gate, 355 fF).
 $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,clock design setup hold design,$(SPM_ECO_SETTINGS))
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,clock unchain design setup unchain hold design,$(SPM_ECO_SETTINGS) ECO_CLOCK_GATED_NETS=1,setup unchain design)
 
 spm-clean:
 	$(SPM_TOP_ORFS) clean_all

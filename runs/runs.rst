@@ -43,6 +43,9 @@ r21  spm        routed, GDS         -2.442    -414.5    -0.353     0         0  
 r22  spm        ECO, routed, GDS    -0.908    -28.97    -0.002     0         0    1,073,310 (cells)          top_route.rst
 r23  spm        ECO, routed, GDS    -0.526    -12.01    -0.052     0         0    1,112,447 (cells)          top_route.rst
 r24  spm        ECO trial, GDS      -0.805    -9.62     -0.018     0         n/a  not recorded               top_route.rst
+r25  spm        routed, GDS         -2.265    -794.4    -0.389     0         n/a  1,074,983 (cells)          top_route.rst
+r26  spm        ECO, routed, GDS    -0.587    -32.87    -0.240     0         n/a  1,091,991 (cells)          top_route.rst
+r27  spm        ECO, routed, GDS    -0.440    -11.54    +0.040     0         0    1,095,805 (cells)          top_route.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -93,11 +96,20 @@ the two rounds of the timing ECO on r21, on commit bafc675; their timing
 columns are sign-off's full runs, worst over every mode and corner. Run
 r23 is the third round of the ECO on r22, made with the flow that commit
 75c8b59 holds (before it was committed), with the same
-kind of figures; its layout picture is ``spm_route.png``. Run r24 is a
+kind of figures. Run r24 is a
 fourth round on r23 with the same flow (target ``eco4/6_final.gds``), whose
 timing columns come from sign-off's parasitics, slack, electrical and
 clocks checks alone; its routing passed the router with no violation, and
 DRC was not run on it.
+
+Runs r25 to r27 were made on the RTL of commit e4ea52b, which changed the
+read-data release, from a build folder rebuilt from scratch, the group
+included. Run r25 is the routed top on commit b185971, and r26 and r27 the
+two ECO rounds on it, with the flow of commits 8e820c1 and e26220b. The
+timing columns of r25 and r26 come from sign-off's parasitics, slack,
+electrical and clocks checks alone, and those of r27 from its full run;
+the cell area is that of the final database without fill and diodes. The
+layout picture ``spm_route.png`` is r27's.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

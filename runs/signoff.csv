@@ -11,15 +11,15 @@ spm,bench_workload_start_ns,4700
 spm,cell_area_um2,1.11245e+06
 spm,core_area_um2,9.32644e+06
 spm,die_area_um2,9.46841e+06
-spm,excepted_endpoints,604
+spm,excepted_endpoints,588
 spm,exceptions,21
-spm,hold_slack_ns,-0.051992
+spm,hold_slack_ns,0.039738
 spm,max_delays_ns,8.695
 spm,period_ns,8.695
-spm,power_mw,153.367
-spm,setup_slack_ns,-0.525927
-spm,synth_cells,34187
-spm,timed_endpoints,73433
+spm,power_mw,157.506
+spm,setup_slack_ns,-0.440051
+spm,synth_cells,34909
+spm,timed_endpoints,76023
 spm,wire_length_um,6.20504e+06
 spm_group,bench_cycles,3746
 spm_group,bench_hotbank_stall_rate,0.8515

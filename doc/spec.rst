@@ -900,7 +900,10 @@ BIST march          top           ``make signoff``    final netlists, March C- o
                                                       APB
 reset four-state    top           ``make signoff``    Icarus, no control output unknown after reset
 flat timing         both          ``make signoff``    both final netlists with their parasitics, every
-                                                      mode, slow and fast
+                                                      mode, slow and fast, port budgets from the
+                                                      reference pins of the top's sign-off run
+scan enable         both          ``make signoff``    ``test_scan_en`` against the four-cycle gap at
+                                                      every scan enable, flat
 hold buffers        each level    ``make signoff``    hold-buffer area under 8% of cell area
 clock tree          each level    ``make signoff``    insertion delay and skew, registers at the group
                                                       pins within 0.3 ns of their mean
@@ -908,7 +911,7 @@ targets             each level    ``make signoff``    group utilization, six bal
                                                       the layout, no chain ending on a first stage
 floorplan           group         ``make ci``         utilization, keep-outs, pin sides, macro
                                                       orientation, routing layers, supply pins
-joined IR drop      both          not written         sum of the two levels' drops (Section 7)
+joined IR drop      both          ``make signoff``    sum of the two levels' drops (Section 7)
 ==================  ============  ==================  ==================================================
 
 Each check has a bad input on which it must fail, run by a target of the

@@ -74,3 +74,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_spread_accesses_per_cycle"
 min = 8.0
+
+# Outline at RTL freeze: the L's bounding box, 3,640.8 x 2,600.6 um, set by the groups at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 9520000

@@ -32,3 +32,8 @@ name = "test_clk"
 modes = ["capture"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at RTL freeze: 52% utilization gives 1,030.56 x 1,013.04 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1050000

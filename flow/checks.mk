@@ -16,12 +16,26 @@ CLOCK_MODES      := func capture
 files_entry       = $(shell sed -n '/^\[files\]/,/^\[/s/^$(2) *= *"\(.*\)"/\1/p' $(1))
 GROUP_FINAL_ODB  := $(call files_entry,signoff/spm_group.toml,odb)
 TOP_FINAL_ODB    := $(call files_entry,signoff/spm.toml,odb)
-# A level's logs: its base run and every ECO round beside it that had
-# finished when the final database was written (a later round is not in it)
-eco_rounds        = $(foreach round,$(wildcard $(dir $(patsubst %/,%,$(dir $(1))))eco*/), \
-                      $(if $(shell test -e $(round)6_final.odb && ! test $(round)6_final.odb -nt $(1) && echo in),$(round)))
-flow_logs         = $(sort $(subst /results/,/logs/,$(dir $(1)) $(dir $(patsubst %/,%,$(dir $(1))))base/ \
-                      $(call eco_rounds,$(1))))
+# Every ECO round beside a final database that had finished when it was
+# written (a later round is not in it)
+eco_rounds        = $(sort $(foreach round,$(wildcard $(dir $(patsubst %/,%,$(dir $(1))))eco*/), \
+                      $(if $(shell test -e $(round)6_final.odb && ! test $(round)6_final.odb -nt $(1) && echo in),$(round))))
+
+# Databases that the flow saves after each step from placement on, in flow
+# order: $(1) final database, $(2) the stages of an ECO round. The final
+# database itself is left out.
+BASE_PASSES       := 3_place 4_cts 5_1_grt 5_route 6_final
+GROUP_ECO_PASSES  := 6_1_fill 6_final
+TOP_ECO_PASSES    := eco_func eco_capture eco_shift 4_cts 5_1_grt 5_route 6_1_fill 6_final
+# Saved only by a round that routes the repaired top again from a new
+# global route, not by one that routes the changed nets alone
+TOP_ECO_ROUTING   := 4_cts 5_1_grt 5_route
+round_passes      = $(foreach stage,$(2),$(if $(filter $(stage),$(TOP_ECO_ROUTING)), \
+                      $(wildcard $(1)$(stage).odb),$(1)$(stage).odb))
+hold_passes       = $(filter-out $(1),$(foreach stage,$(BASE_PASSES),$(dir $(patsubst %/,%,$(dir $(1))))base/$(stage).odb) \
+                      $(foreach round,$(call eco_rounds,$(1)),$(call round_passes,$(round),$(2))))
+GROUP_PASSES      = $(call hold_passes,$(GROUP_FINAL_ODB),$(GROUP_ECO_PASSES))
+TOP_PASSES        = $(call hold_passes,$(TOP_FINAL_ODB),$(TOP_ECO_PASSES))
 
 # The chains are stitched at placement, and an ECO keeps them.
 GROUP_SCAN_CHAINS ?= $(BUILD)/spm_group/results/ihp-sg13g2/spm_group/base/scan_chains.txt
@@ -136,20 +150,27 @@ hold-share:
 
 hold-share-group:
 	$(call odb_session,$(CHECKS)/hold_share/spm_group.log,LEVEL=spm_group LEVEL_ODB=$(GROUP_FINAL_ODB) \
-	  LEVEL_LOGS="$(call flow_logs,$(GROUP_FINAL_ODB))",scripts/hold_share.tcl)
+	  LEVEL_PASSES="$(GROUP_PASSES)",scripts/hold_share.tcl)
 
 hold-share-top:
 	$(call odb_session,$(CHECKS)/hold_share/spm.log,LEVEL=spm LEVEL_ODB=$(TOP_FINAL_ODB) \
-	  LEVEL_LOGS="$(call flow_logs,$(TOP_FINAL_ODB))",scripts/hold_share.tcl)
+	  LEVEL_PASSES="$(TOP_PASSES)",scripts/hold_share.tcl)
 
-# The group's share held to 1%
+# The group's share held to 1%, one hold buffer taken out of a copy of its
+# final database, and global routing's database missing
 hold-share-fails:
 	@mkdir -p $(CHECKS)/bad
-	@env LEVEL=spm_group LEVEL_ODB=$(GROUP_FINAL_ODB) HOLD_SHARE_LIMIT=1.0 \
+	LEVEL_ODB=$(GROUP_FINAL_ODB) BAD_ODB=$(CHECKS)/bad/hold_share.odb \
+	  openroad -no_splash -threads 1 -exit tests/cases/bad_hold_buffer.tcl > $(CHECKS)/bad/hold_share_mutate.log 2>&1
+	@env LEVEL=spm_group LEVEL_ODB=$(CHECKS)/bad/hold_share.odb HOLD_SHARE_LIMIT=1.0 \
+	  LEVEL_PASSES="$(patsubst %/base/5_1_grt.odb,$(CHECKS)/bad/5_1_grt.odb,$(GROUP_PASSES))" \
 	  openroad -no_splash -threads 1 -exit scripts/hold_share.tcl > $(CHECKS)/bad/hold_share.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/hold_share.log; \
 	  test $$status -ne 0 && grep -q '^FAIL spm_group hold_share' $(CHECKS)/bad/hold_share.log && \
-	  echo "hold share failed on the tightened limit as it must"
+	  grep -q '^FAIL spm_group pass bad/5_1_grt' $(CHECKS)/bad/hold_share.log && \
+	  grep -q '^FAIL spm_group hold_final' $(CHECKS)/bad/hold_share.log && \
+	  grep -q '^FAIL spm_group hold_count' $(CHECKS)/bad/hold_share.log && \
+	  echo "hold share failed on the tightened limit, the missing buffer and the missing pass as it must"
 
 # ----------------------------------------------------------------------------
 # Clock tree

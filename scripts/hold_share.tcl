@@ -2,7 +2,7 @@
 # hold_share.tcl  Hold buffers as a share of cell area
 # ============================================================================
 # The resizer names every buffer that hold repair inserts hold<N>, under the
-# module of its load at the top, and the flow log counts them (RSZ-0032). Delay cells serve hold alone here, so an
+# module of its load at the top. Delay cells serve hold alone here, so an
 # sg13g2_dlygate* by any name also counts, such as one that an ECO inserts.
 # Cell area is that of every instance but fillers and macros.
 
@@ -14,18 +14,18 @@ set results {}
 proc report {item passed detail} {
   upvar #0 results results
   lappend results $passed
-  puts [format "%s %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+  puts [format "%s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
 }
 
-foreach name {LEVEL LEVEL_ODB} {
+foreach name {LEVEL LEVEL_ODB LEVEL_PASSES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL inputs             $name is not set"
+    puts [format "FAIL %-28s %s" inputs "$name is not set"]
     exit 1
   }
 }
 set level $::env(LEVEL)
 if {![file readable $::env(LEVEL_ODB)] || [catch {read_db $::env(LEVEL_ODB)} message]} {
-  puts "FAIL inputs             cannot read $::env(LEVEL_ODB)"
+  puts [format "FAIL %-28s %s" inputs "cannot read $::env(LEVEL_ODB)"]
   exit 1
 }
 set block [ord::get_db_block]
@@ -103,32 +103,74 @@ report "$level hold_names" [expr {![llength $not_buffers]}] \
     [expr {[llength $not_buffers] ? ", [llength $not_buffers] hold* cells that are not buffers, first [lindex $not_buffers 0]" : ""}]]
 
 # ----------------------------------------------------------------------------
-# Flow log
+# Hold repair passes
 # ----------------------------------------------------------------------------
-# Hold repair reports each insertion, so the count in the database must
-# equal the sum over the logs of the runs that made it, an ECO variant's and
-# the base flow's.
-if {[info exists ::env(LEVEL_LOGS)] && $::env(LEVEL_LOGS) ne ""} {
-  set logs {}
-  foreach folder $::env(LEVEL_LOGS) {
-    lappend logs {*}[lsort [glob -nocomplain -directory $folder *.log]]
-  }
-  set inserted 0
-  set lines {}
-  foreach log $logs {
-    set file [open $log]
-    foreach line [split [read $file] \n] {
-      if {[regexp {RSZ-0032\] Inserted (\d+) hold buffers} $line -> count]} {
-        incr inserted $count
-        lappend lines "[file tail $log] $count"
-      }
+# LEVEL_PASSES names the database that each step of the flow saved, from
+# placement on and in flow order, up to the one that the final database was
+# written from. Each is compared by name with the one before: the hold*
+# instances that it added were inserted by that step, and those that it
+# lost were removed. The final database must hold exactly the buffers of
+# the last pass, as many as were inserted less those removed. The resizer's
+# own count (RSZ-0032) is not used, because it restarts from zero whenever
+# repair backs out a trial buffer, and so gives only the buffers inserted
+# since the last one.
+proc hold_instances {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    set leaf [lindex [split [string map {\\/ \x01} [$inst getName]] /] end]
+    if {[string match hold* $leaf]} {
+      dict set names [$inst getName] 1
     }
-    close $file
   }
-  report "$level hold_log" [expr {[llength $logs] > 0 && $inserted == $named}] \
-    [format "%d hold buffers inserted by the flow (%s), %d in the database" $inserted \
-      [expr {[llength $lines] ? [join $lines ", "] : "no RSZ-0032 line in [llength $logs] logs"}] $named]
+  return $names
 }
+
+proc compare {before after} {
+  set added 0
+  foreach name [dict keys $after] {
+    incr added [expr {![dict exists $before $name]}]
+  }
+  set removed 0
+  foreach name [dict keys $before] {
+    incr removed [expr {![dict exists $after $name]}]
+  }
+  return [list $added $removed]
+}
+
+set held     {}
+set inserted 0
+set removed  0
+set unread   0
+set last     "none"
+foreach path $::env(LEVEL_PASSES) {
+  set pass [file rootname [file join [file tail [file dirname $path]] [file tail $path]]]
+  set pass_db [odb::dbDatabase_create]
+  if {![file readable $path] || [catch {odb::read_db $pass_db $path}] || [$pass_db getChip] eq "NULL"
+      || [[$pass_db getChip] getBlock] eq "NULL"} {
+    report "$level pass $pass" 0 "cannot read $path"
+    odb::dbDatabase_destroy $pass_db
+    incr unread
+    continue
+  }
+  set names [hold_instances [[$pass_db getChip] getBlock]]
+  odb::dbDatabase_destroy $pass_db
+  lassign [compare $held $names] pass_added pass_removed
+  report "$level pass $pass" 1 \
+    [format "%4d added, %4d removed, %4d held" $pass_added $pass_removed [dict size $names]]
+  incr inserted $pass_added
+  incr removed  $pass_removed
+  set held $names
+  set last $pass
+}
+
+set final [hold_instances $block]
+lassign [compare $held $final] final_added final_removed
+report "$level hold_final" [expr {$final_added == 0 && $final_removed == 0}] \
+  [format "%d added and %d removed after pass %s" $final_added $final_removed $last]
+set passes [llength $::env(LEVEL_PASSES)]
+report "$level hold_count" [expr {$passes > 0 && $unread == 0 && $inserted - $removed == [dict size $final]}] \
+  [format "%d inserted and %d removed in %d of %d passes, %d in the final database" \
+    $inserted $removed [expr {$passes - $unread}] $passes [dict size $final]]
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -11,6 +11,7 @@ BUILD            := build
 include flow/spm_group/flow.mk
 include flow/spm/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tests/netlist/netlist.mk
 
 .PHONY: ci function function-group top-early signoff signoff-group signoff-top power-shift-group \
@@ -53,7 +54,8 @@ SIGNOFF_STEPS := signoff-group signoff-top power-shift-group power-shift-top \
                  clock-tree clock-tree-fails flat-timing flat-timing-fails \
                  scan-enable-timing-group scan-enable-timing scan-enable-timing-fails joined-ir joined-ir-fails \
                  scan-shift-group scan-shift-group-fails scan-shift scan-shift-fails \
-                 bist-netlist bist-netlist-fails reset-four-state reset-four-state-fails
+                 bist-netlist bist-netlist-fails reset-four-state reset-four-state-fails \
+                 handoff-lef-check-fails
 
 signoff:
 	@passed=0; failed=0; \

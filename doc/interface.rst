@@ -14,7 +14,8 @@ baseband array. It serves eight load/store ports from eight banks of
 512 x 32 bits, 4,096 words in all, at 115 MHz. This document states what is
 seen at the block's ports and registers, fully enough to build a reference
 model and a self-checking testbench. The internal structure is described in
-the design specification.
+the design specification. Pin positions, clock sources, port budgets and the
+views for chip integration are given in the Dolorest-SPM Integration Notes.
 
 Time is counted in rising edges of ``clk``. Cycle *n* is the interval between
 rising edges *n* and *n+1*. A register "holds X in cycle *n*" when it is
@@ -246,7 +247,8 @@ per macro, and ``STATUS.BIST_DONE`` is set. A run takes about 5,200 core
 cycles. A rising edge of ``BIST_RUN`` during a run is ignored, and a ``BIST_RUN``
 left high across a core reset starts no run. ``BIST_RESULT`` and
 ``STATUS.BIST_FAIL`` keep the result of the last completed run while a new
-run is in progress.
+run is in progress. The APB accesses of a run are listed in the Dolorest-SPM
+Integration Notes, section 9.
 
 6. Registers
 ============
@@ -342,4 +344,4 @@ first segment, and ``scan_out`` changes after the phase-0 pulse.
 
 While ``test_mode`` is high, the macros' memory enables and BIST enables are
 held low, so that scan data never operates a macro. The chains, their lengths
-and the shift protocol are described in the scan description.
+and the shift protocol are described in the Dolorest-SPM Scan Description.

@@ -111,6 +111,13 @@ workload = "test=$test"
 from_ns  = "${test}_start_ns"
 to_ns    = "${test}_end_ns"
 
+# The chip grid feeds each rail at its six taps alone, which the floorplan
+# places on the TopMetal2 straps and lists in power_taps.txt.
+sources.VDD = [["TopMetal2",  211.520, 2599.640], ["TopMetal2", 1011.520, 2599.640], ["TopMetal2", 3111.520, 1575.260],
+               ["TopMetal2",  211.520,    1.000], ["TopMetal2", 2111.520,    1.000], ["TopMetal2", 3111.520,    1.000]]
+sources.VSS = [["TopMetal2",  261.520, 2599.640], ["TopMetal2", 1061.520, 2599.640], ["TopMetal2", 3161.520, 1575.260],
+               ["TopMetal2",  261.520,    1.000], ["TopMetal2", 2061.520,    1.000], ["TopMetal2", 3161.520,    1.000]]
+
 # ============================================================================
 # Port budgets the specification leaves open
 # ============================================================================

@@ -24,15 +24,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Core grid
 # ============================================================================
-set strap_width  10.0
-set strap_pitch  100.0
-set strap_offset 50.0
+# Fed at the six taps of each rail alone, 10 um TopMetal2 straps dropped
+# 1.11% at the band's west end against the specification's 0.8% for the
+# top; 30 um straps dropped 0.72% (run r27 with the taps as the only
+# sources). Two rails of 30 um in every 100 um fill 60% of TopMetal2,
+# under the kit's density limit of 70%.
+set strap_width     10.0
+set top_strap_width 30.0
+set strap_pitch     100.0
+set strap_offset    50.0
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $strap_pitch -offset $strap_offset \
   -extend_to_boundary
 
 # Each rail reaches a strap through a stack of four via columns, not the

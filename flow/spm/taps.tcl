@@ -42,7 +42,7 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] >= [$notch_box xMin]
-          && [$box yMax] < $notch_y && $notch_y - [$box yMax] < 5 * $dbu} {
+          && [$box yMax] < $notch_y && $notch_y - [$box yMax] < 10 * $dbu} {
         lappend gaps $swire [$box xMin] [$box yMax] [$box xMax]
       }
     }
@@ -66,7 +66,7 @@ foreach net {VDD VSS} {
     set best ""
     foreach strap $straps {
       set strap_end [expr {$edge eq "north" ? [$strap yMax] : [$strap yMin]}]
-      if {abs($strap_end - $y) > 5 * $dbu} {
+      if {abs($strap_end - $y) > 10 * $dbu} {
         continue
       }
       set distance [expr {abs([centre_x $strap] - $x)}]

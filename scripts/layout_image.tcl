@@ -17,6 +17,15 @@ if {[info exists ::env(IMAGE_ROUTED)]} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Layers/TopMetal2" visible false
 }
+# The clock network alone, over the cells
+if {[info exists ::env(IMAGE_CLOCK)]} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Layers/TopMetal2" visible false
+  gui::set_display_controls "Layers/TopMetal1" visible false
+}
 gui::fit
 
 set die [[ord::get_db_block] getDieArea]

@@ -130,11 +130,18 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit's Liberty allows a fanout of 8, on clock nets too. The groups'
-# clock pins enter the tree with the insertion delay of their timing views.
+# clock pins enter the tree with the insertion delay of their timing views,
+# and the gated branches at the groups' pins are balanced against them once
+# the tree is built (clock_balance.tcl).
 # At 100 um between buffers the tree across the 3.6 mm outline was 20
 # buffers deep (run r12).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 200
+# Leaf clusters are kept within 100 um, so that a leaf buffer meets the
+# clock slew limit without repeaters: unbounded clusters hung the registers
+# of a spine lane up to 1,300 um apart on one leaf net (r22, and 798 um on
+# spine 2 lane 1 in r27).
+export CTS_CLUSTER_DIAMETER   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(PROJECT_DIR)/constraints/spm.sdc
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
@@ -174,7 +181,6 @@ export HOLD_SLACK_MARGIN  = 0.06
 # The ECO variant repairs the routed top mode by mode and routes it again.
 export ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export ECO_SDC_DIR = $(PROJECT_DIR)/constraints
-export ECO_CLOCK_TCL = $(PROJECT_DIR)/flow/spm/eco_clock.tcl
 export ECO_SPEF_FILTER_TCL = $(PROJECT_DIR)/flow/spm/spef_filter.tcl
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,8 @@
 # estimate was 45% short, and hold in capture and shift on paths the flow's
 # constraints never see. Each session reads the previous one's database, the
 # final extraction at slow and fast, and one mode's constraints, and repairs
-# that mode. The last session clears the routing, so that the flow routes
-# the top again from the repaired placement.
+# that mode. The last session routes in detail the nets that the round
+# changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -17,6 +17,49 @@ set repair $::env(ECO_REPAIR)
 log_cmd read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+
+# ============================================================================
+# Round snapshot
+# ============================================================================
+# Each instance's master and place and each signal net's pins, as the round
+# found them. The session that routes the round compares against it, so
+# that only nets that some session of the round changed lose their routes.
+proc signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+if {[info exists ::env(ECO_SNAPSHOT_WRITE)]} {
+  set snapshot_insts {}
+  foreach inst [$block getInsts] {
+    dict set snapshot_insts [$inst getName] [inst_state $inst]
+  }
+  set snapshot_nets {}
+  foreach net [$block getNets] {
+    if {[signal_net $net]} {
+      dict set snapshot_nets [$net getName] [net_pins $net]
+    }
+  }
+  set snapshot_file [open $::env(ECO_SNAPSHOT) w]
+  puts $snapshot_file [list $snapshot_insts $snapshot_nets]
+  close $snapshot_file
+  utl::info FLW 296 "round snapshot of [dict size $snapshot_insts] instances and\
+    [dict size $snapshot_nets] signal nets written"
+  unset snapshot_insts snapshot_nets
+}
 
 # ============================================================================
 # Mode constraints
@@ -84,6 +127,20 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # ============================================================================
+# Global route of changed nets
+# ============================================================================
+# In a round that keeps its routing, each session routes the nets that it
+# changes along the global route of the rest, and saves their guides with
+# the database. A later session's router sees only its own edits.
+set incremental [info exists ::env(ECO_INCREMENTAL)]
+if {$incremental} {
+  source $::env(FASTROUTE_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  log_cmd global_route -start_incremental
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 set before {}
@@ -91,8 +148,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# ECO_REPAIR lists the steps in their order: clock (eco_clock.tcl),
-# design, setup, hold. ECO_DESIGN_MARGIN gives repair_design a slew and
+# ECO_REPAIR lists the steps in their order: design, setup, size, hold. ECO_DESIGN_MARGIN gives repair_design a slew and
 # capacitance margin in percent.
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ns, 0.05 unset) leave room for
 # the change that routing the repaired placement again brings.
@@ -102,86 +158,26 @@ set design_margin {}
 if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
   set design_margin [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
 }
-# Rebuffer cells that drive exactly one rebuffer cell, followed to the end
-# of each chain
-proc rebuffer_chains {shortest} {
-  set next [dict create]
-  set fed  [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [lindex [split [$inst getName] /] end]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      set loads {}
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-          lappend loads [$other getInst]
-        }
-      }
-      set load [lindex $loads 0]
-      if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 &&
-          [string match rebuffer* [lindex [split [$load getName] /] end]]} {
-        dict set next [$inst getName] [$load getName]
-        dict set fed [$load getName] 1
-      }
-    }
-  }
-  set names {}
-  dict for {head successor} $next {
-    if {[dict exists $fed $head]} {
-      continue
-    }
-    set chain [list $head]
-    while {[dict exists $next [lindex $chain end]]} {
-      lappend chain [dict get $next [lindex $chain end]]
-    }
-    if {[llength $chain] >= $shortest} {
-      lappend names {*}$chain
-    }
-  }
-  return $names
-}
-
 foreach step $repair {
   switch -- $step {
-    clock {
-      source $::env(ECO_CLOCK_TCL)
-      eco_clock_split_long_nets 800 250 sg13g2_buf_8 [info exists ::env(ECO_CLOCK_GATED_NETS)]
-      # The timer's worst-slack cache misses the edited clock network (it
-      # read -8.9 ns where the paths read -0.4): propagate the clocks again.
-      set_propagated_clock [all_clocks]
-      report_worst_slack -max -digits 3
-      report_worst_slack -min -digits 3
-      report_checks -path_delay max -fields {slew cap fanout} -digits 3
-      report_checks -path_delay min -fields {slew cap fanout} -digits 3
-    }
     design {
       log_cmd repair_design -match_cell_footprint {*}$design_margin -verbose
     }
     setup {
-      log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
+      # Removing a buffer asks the global router to merge two routes, which
+      # fails in a round that keeps its routing (GRT-0703).
+      set removal [expr {$incremental ? "-skip_buffer_removal" : ""}]
+      log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$removal \
+        -match_cell_footprint -verbose
     }
     hold {
       log_cmd repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
     }
-    unchain {
-      # Setup repair strings rebuffer cells in series on side paths, which
-      # routing can then make critical (round 1 of r26: 28 sg13g2_buf_1 in a
-      # row, 3 ns on a scheduler path). Chains of four or more go, and setup
-      # is repaired again without buffering.
-      set chained [rebuffer_chains 4]
-      foreach name $chained {
-        remove_buffers [get_cells $name]
-      }
-      utl::info FLW 305 "[llength $chained] rebuffer cells in chains of four or more removed"
-      if {[llength $chained]} {
-        log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
-          -match_cell_footprint -verbose
-      }
+    size {
+      # Setup repair by sizing and pin swaps alone, which strings no
+      # buffers and removes none
+      log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+        -skip_buffer_removal -match_cell_footprint -verbose
     }
     default {
       utl::error FLW 293 "unknown ECO step $step"
@@ -210,6 +206,10 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+if {$incremental} {
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+}
 
 set changed 0
 foreach inst [$block getInsts] {
@@ -228,21 +228,75 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # ============================================================================
-# Routing cleared
+# Detailed routing of changed nets
 # ============================================================================
-if {[info exists ::env(ECO_CLEAR_ROUTES)]} {
-  set cleared 0
+# Nets that the round changed (new, with other pins, or with a pin of a
+# resized or moved cell) lose their wires, and the detailed router routes
+# them along the guides that their session saved. Every other net keeps
+# its wires, so sign-off's extraction follows what the round timed (r27: a
+# new global route moved the worst path by 0.38 ns).
+if {[info exists ::env(ECO_ROUTE)]} {
+  set snapshot_file [open $::env(ECO_SNAPSHOT)]
+  lassign [read $snapshot_file] snapshot_insts snapshot_nets
+  close $snapshot_file
+
+  set touched {}
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {![signal_net $net]} {
       continue
     }
+    set name [$net getName]
+    set changed [expr {![dict exists $snapshot_nets $name] || [dict get $snapshot_nets $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $snapshot_insts [$inst getName]]
+            || [dict get $snapshot_insts [$inst getName]] ne [inst_state $inst]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend touched $net
+    }
+  }
+  unset snapshot_insts snapshot_nets
+
+  set unguided {}
+  foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr cleared
+    }
+    if {![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
     }
   }
-  utl::info FLW 292 "routing of $cleared nets cleared"
+  utl::info FLW 297 "[llength $touched] nets changed in the round are routed again"
+  if {[llength $unguided]} {
+    utl::error FLW 299 "[llength $unguided] changed nets have no global route, first [lindex $unguided 0]"
+  }
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+                    -output_maze $::env(RESULTS_DIR)/maze.log \
+                    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  log_cmd detailed_route {*}$route_args
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  if {![design_is_routed -verbose]} {
+    log_cmd write_db $::env(ECO_OUTPUT).unrouted.odb
+    utl::error FLW 298 "the ECO left unrouted nets"
+  }
+
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
 }
 
 log_cmd write_db $::env(ECO_OUTPUT)

@@ -8,8 +8,13 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
+# The constraints create the clocks again, ideal: the built tree must be
+# propagated before the balance and the repair read it.
+set_propagated_clock [all_clocks]
+
 estimate_parasitics -placement
 source [file join [file dirname [info script]] apb_tree.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -1,0 +1,161 @@
+# ============================================================================
+# clock_lib.tcl  Clock network queries of the top
+# ============================================================================
+# Latencies are the slow corner's, where the tree is balanced, read with
+# the parasitics that the caller has set up.
+
+# In ns, of one clock: with the test modes free, as in the flow's own
+# constraints, a pin also sees the shift clocks.
+proc clock_latency {name {clock core_clk}} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    return {}
+  }
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock slow]} {
+    return {}
+  }
+  return [expr {[dict get $arrivals $clock slow] * 1e9}]
+}
+
+proc clock_buffer_cell {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc clock_gate_cell {inst} {
+  return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+proc clock_pin {inst} {
+  foreach name {CLK GATE_N GATE} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [clock_pin $inst] ne "NULL" && ![clock_gate_cell $inst]}]
+}
+
+proc clock_pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The register that drives a net through buffers, or NULL
+proc clock_source_register {net} {
+  while {$net ne "NULL"} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[clock_buffer_cell $inst]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [expr {[clock_sequential $inst] ? $inst : "NULL"}]
+  }
+  return NULL
+}
+
+# Registers whose data pins a net reaches through buffers
+proc clock_load_registers {net} {
+  set found {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[clock_buffer_cell $inst]} {
+        lappend waiting [[$inst findITerm X] getNet]
+      } elseif {[clock_sequential $inst] && $iterm ne [clock_pin $inst]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# The partition instances, sorted by name
+proc clock_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "spm_group"} {
+      lappend groups $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $groups]
+}
+
+# The group's own insertion to its pin registers: the slow view's
+# max_clock_tree_path
+proc clock_group_insertion {} {
+  set view_file [open [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
+  set view_text [read $view_file]
+  close $view_file
+  set values [regexp -all -inline {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text]
+  if {![llength $values]} {
+    utl::error FLW 311 "no max_clock_tree_path in the group's slow view"
+  }
+  return [tcl::mathfunc::max {*}[lmap {match value} $values {set value}]]
+}
+
+# Top registers at a group's pins: they drive its inputs or take its outputs
+# through buffers alone. Returns instance names.
+proc clock_facing_registers {group} {
+  set registers {}
+  foreach iterm [$group getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set source [clock_source_register $net]
+      if {$source ne "NULL"} {
+        dict set registers [$source getName] 1
+      }
+    } else {
+      foreach load [clock_load_registers $net] {
+        dict set registers [$load getName] 1
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# The first cell above a register's clock pin that is no buffer: a clock
+# gate, a mux or the root
+proc clock_tap {inst} {
+  set net [[clock_pin $inst] getNet]
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![clock_buffer_cell [$driver getInst]]} {
+      return [list $driver $net]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc clock_summary {times} {
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $low $mean $high]
+}

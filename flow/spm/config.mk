@@ -181,6 +181,7 @@ export HOLD_SLACK_MARGIN  = 0.06
 # The ECO variant repairs the routed top mode by mode and routes it again.
 export ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export ECO_SDC_DIR = $(PROJECT_DIR)/constraints
+export ECO_CLOCK_TCL = $(PROJECT_DIR)/flow/spm/eco_clock.tcl
 export ECO_SPEF_FILTER_TCL = $(PROJECT_DIR)/flow/spm/spef_filter.tcl
 
 # ----------------------------------------------------------------------------

@@ -148,7 +148,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# ECO_REPAIR lists the steps in their order: design, setup, size, hold. ECO_DESIGN_MARGIN gives repair_design a slew and
+# ECO_REPAIR lists the steps in their order: clock (eco_clock.tcl),
+# design, setup, size, hold. ECO_DESIGN_MARGIN gives repair_design a slew and
 # capacitance margin in percent.
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ns, 0.05 unset) leave room for
 # the change that routing the repaired placement again brings.
@@ -160,6 +161,20 @@ if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
 }
 foreach step $repair {
   switch -- $step {
+    clock {
+      # The tree stage still leaves the shift phase gates' nets to the group
+      # clock muxes unbuffered and some spine lane leaf nets long (r29: 416 fF
+      # on phase gate 2, 558 ps of clock slew on spine 3 lane 1).
+      source $::env(ECO_CLOCK_TCL)
+      set reach [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_CLOCK_REACH) : 800}]
+      set step  [expr {[info exists ::env(ECO_CLOCK_STEP)] ? $::env(ECO_CLOCK_STEP) : 250}]
+      eco_clock_split_long_nets $reach $step sg13g2_buf_8 [info exists ::env(ECO_CLOCK_GATED_NETS)]
+      # The timer's worst-slack cache misses the edited clock network (it
+      # read -8.9 ns where the paths read -0.4): propagate the clocks again.
+      set_propagated_clock [all_clocks]
+      report_worst_slack -max -digits 3
+      report_worst_slack -min -digits 3
+    }
     design {
       log_cmd repair_design -match_cell_footprint {*}$design_margin -verbose
     }

@@ -83,7 +83,7 @@ define spm_eco_round
 	$(SPM_TOP_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 endef
 
-SPM_ECO_DEPS := flow/spm/eco.tcl flow/spm/spef_filter.tcl \
+SPM_ECO_DEPS := flow/spm/eco.tcl flow/spm/eco_clock.tcl flow/spm/spef_filter.tcl \
                 constraints/spm_func.sdc constraints/spm_capture.sdc constraints/spm_shift.sdc
 
 spm-eco: spm-finish
@@ -106,9 +106,17 @@ SPM_ECO_SETTINGS := ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=40 ECO_SETUP_MARGIN=0.3 E
 $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_ECO_DEPS)
 	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,design setup hold design,$(SPM_ECO_SETTINGS),size design)
 
-# Round 2 repairs on round 1's extraction.
+# Round 2 repairs on round 1's extraction, and puts repeaters on the clock
+# nets that the tree stage leaves long: a leaf net whose farthest sink lies
+# over 700 um from its driver, or a net that a clock gate drives, with 400
+# um between repeaters, so that a far register sits behind few of them
+# (r27: five repeaters at 250 um put spine 3's lane registers 1.6 ns from
+# their group's pin registers). Design
+# repair comes before sizing in the last session, since its repeaters cost
+# setup (round 1: -0.079 ns before the last session's design repair, -0.241
+# ns after).
 $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,design size hold design,$(SPM_ECO_SETTINGS),size design)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,clock design size hold design size,$(SPM_ECO_SETTINGS) ECO_CLOCK_GATED_NETS=1 ECO_CLOCK_REACH=700 ECO_CLOCK_STEP=400,design size)
 
 spm-clean:
 	$(SPM_TOP_ORFS) clean_all

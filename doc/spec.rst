@@ -493,6 +493,53 @@ chain lengths are set by the flow and stated in the scan description. With
 about 3,600 scan flip-flops per group and 8,400 at the top, a chain is about
 3,800 bits long, and one load takes about 150 us (estimates).
 
+5.6 Clock tree
+--------------
+
+``clk`` enters on the west edge, passes the core clock mux in the west
+strip, and reaches every register through one tree of ``sg13g2_buf_16``
+buffers at most 200 um apart, with leaf clusters of at most eight sinks
+within 100 um, since the kit's Liberty limits every output to a fanout of
+eight. Each group's clock pin is a sink of the same tree. The tree builder
+places it earlier than the top's registers by the group's own insertion,
+which the group's timing view gives as its maximum clock tree path
+(1.72 ns at slow). A group's registers therefore see the edge when the top's
+registers do.
+
+The registers on both sides of a group's pins are held within 0.3 ns of
+their mean at slow, the bound that sign-off sets for port registers, because
+each group's port budgets count from the mean clock arrival and the top's
+constraints assume the same. The group's own pin registers spread 0.35 ns
+(run r25), about their mean, which leaves about 0.13 ns on either side of
+the group's mean for the top's registers at its pins. These are mostly
+behind clock gates (spine lanes, reorder entries, release and held
+registers) or are lockup latches, and the tree builder hangs a gate on the
+tree as if it were a register, so that the gate and its own subtree come on
+top. After the tree is built, each such gate and latch is moved to the level
+of the main tree, or delayed by buffers, that brings its registers nearest
+the group pin's arrival plus the group's insertion. The following table
+gives the budget at slow.
+
+================================================================  ==========
+Item                                                              Value
+================================================================  ==========
+group insertion, clock pin to pin registers (view)                1.72 ns
+spread of a group's pin registers about their mean (r25)          0.35 ns
+bound on every pin register about the mean of both sides          0.30 ns
+left for the top's registers about the group's mean               0.13 ns
+setup uncertainty of ``core_clk``                                 0.261 ns
+on-chip variation, 5% of the clock path that launch and capture   about 0.3 ns
+do not share (reply path, about 3 ns on each side)
+================================================================  ==========
+
+The reply path is launched in a group and captured in the west strip, and
+the two clock paths part at the core clock mux, about 1.4 ns into the
+tree. Every nanosecond of tree after that point costs about 0.1 ns of setup
+on such paths, so the tree is kept shallow rather than padded. The flow's
+report of the built tree lists each tap (clock gate, mux or root) with the
+spread of the registers below it, and each group's pin registers against
+their target.
+
 6. Floorplan
 ============
 
@@ -675,7 +722,11 @@ power only.
 
 Each rail (``VDD``, ``VSS``) enters the block at six TopMetal2 taps, three on
 the north edge and three on the south edge. The top's TopMetal2 straps run
-north-south from the taps over the whole outline. The groups' TopMetal1
+north-south from the taps over the whole outline, 30 um wide at a pitch of
+100 um for each rail, so that the two rails cover 60% of TopMetal2 against
+the kit's density limit of 70%. The drop is judged with the taps as the only
+sources: with 10 um straps the top dropped 1.11%, against its share of 0.8%
+(run r27). The groups' TopMetal1
 straps run east-west beneath them, so every group strap crosses every
 TopMetal2 strap above its group and is fed through TopVia2 at each crossing.
 Current from a tap therefore reaches every group from above through

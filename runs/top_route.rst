@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r27
+.. top_route.rst  Top-level scan, clock tree and routing runs r12 to r31
 .. ============================================================================
 
 ==========================================
@@ -731,3 +731,166 @@ that routing then makes critical, and must be cleaned after it. What
 remains is the reply merge from the far groups into the reorder entries,
 and an ECO round that reroutes the whole top moves it by about 0.5 ns; a
 round that keeps the unchanged nets' global route is the next step.
+
+14. ECO round with kept routing (r28)
+=====================================
+
+Round 3 on r27 (``eco3``, trial on the flow of commit 8d08bfe before it
+was committed) kept the routing of every net that the round did not change.
+Each session starts an incremental global route before it repairs, so that
+the router follows its edits, and ends it once the cells are legal, which
+saves the new nets' guides with the database. The last session compares
+each net with a snapshot taken when the round began, destroys the wires of
+the 356 nets that changed and routes them in detail along their guides.
+The first try marked the changed nets for one global route in the last
+session alone, and 169 nets that earlier sessions had created got no guide
+(the router knows only nets that it has seen created), so the session
+stopped on unrouted nets. The second stopped on ``remove_buffers`` inside
+an incremental route::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+since removing a buffer asks the router to merge two routes. Setup repair
+after the first step therefore sizes and swaps pins only (``size``) and
+removes no buffer. The round took 20 minutes, with 7 minutes of detailed
+routing and one antenna repair. Sign-off's parasitics, slack, electrical
+and clocks checks then read:
+
+=====================  ======================  ======================
+Figure                 r27 (round 2)           r28 (round 3, kept)
+=====================  ======================  ======================
+Setup, slow            -0.440 ns, 63 ep.       -0.270 ns, 12 ep.
+Worst setup path       G2 reply into reorder   ingress port select
+                                               into scheduler tag
+ECO timer before       -0.060 ns               -0.253 ns
+routing
+Slew over the limit    58 pins (2.976 ns)      60 pins (2.965 ns)
+=====================  ======================  ======================
+
+The round's own timer and sign-off now agree within 20 ps, where a round
+that routed the whole top again moved by 0.38 ns. The reply path is
+closed. What remains sits behind cells that have no larger size in the
+kit (``sg13g2_o21ai_1`` with 122 fF at 1.83 ns of slew, ``sg13g2_nand4_1``
+with 102 fF) on long wires, which sizing alone cannot mend, and the same
+kind of cell behind the slew misses. Design repair had reported each of
+those nets as repaired (22 nets, 2 buffers): it finds the violation on the
+extraction but plans its repeaters on the placement estimate, which lies
+short of the routed wire. Later rounds give it a 40% slew margin.
+
+15. Drop from the six taps
+==========================
+
+Sign-off had fed each rail over all of its TopMetal2 straps, which the grid
+makes pins, while the chip feeds it at six taps. With the taps as the only
+sources (``power.sources``), r27 dropped 1.114% on VSS and 1.075% on VDD,
+against the top's share of 0.8%, worst in the band's west half::
+
+   fail drop/VSS: 1.1138 % (at most 0.8), 13.4 mV at antenna_group_373 (1013.52, 1039.5)
+
+The same layout with its TopMetal2 straps widened from 10 to 30 um by a
+script dropped 0.724%. Commit 814e702 draws the straps 30 um wide and
+names the taps in the sign-off configuration.
+
+16. Clock tree balanced at the group pins (r29)
+===============================================
+
+The registers of the top that face a group's pins sat up to 0.43 ns from
+the group pin's arrival plus the group's insertion in r25's tree, by the
+report of the built tree (``make spm-clock-report``, placement
+parasitics): spine 0's lane gates hung on the main tree as if they were
+registers, so that the gate and its three-level subtree came on top. Three
+findings shaped the clock stage of r29:
+
+* ``-balance_levels`` is obsolete in this version of the tree builder
+  (CTS-0132) and changed nothing.
+* The post-CTS step read the constraints again, which create the clocks
+  again as ideal, and repaired setup and hold on ideal clocks. It now
+  propagates the built tree first.
+* A balance step moves each gate above the pin registers, and each lockup
+  latch, to the level of the main tree whose input arrives nearest the
+  wanted time, or delays it by ``sg13g2_buf_2`` (0.109 ns each) where it is
+  early. Latencies are those of ``core_clk`` alone: with the flow's
+  constraints the shift clocks reach the same pins, and a first try that
+  read the worst arrival of any clock added over 1,000 delay buffers.
+
+Leaf clusters are now held within 100 um. The built tree of r29:
+
+========  ==========  =============================  ==========================
+Group     Pin (ns)    Top pin registers (ns)         Worst from target (ns)
+========  ==========  =============================  ==========================
+G0        2.799       4.354 to 4.760                 0.241 (r25: 0.428)
+G1        2.827       4.354 to 4.589                 0.194 (r25: 0.232)
+G2        2.786       4.326 to 4.604                 0.180 (r25: 0.218)
+G3        2.770       4.354 to 4.690                 0.200 (r25: 0.332)
+========  ==========  =============================  ==========================
+
+The step moved 18 branches up the tree and added 49 delay buffers. Spine 0's
+lanes 2 to 4 stay 0.15 to 0.24 ns late. The step found no better level
+for them, and why was not traced.
+
+17. Rebuilt top and two kept-routing ECO rounds (r29 to r31)
+============================================================
+
+The top was built again from the floorplan with the 30 um straps, the
+balanced tree and leaf clusters of 100 um (r29, commit 8d08bfe's flow,
+synthesis reused), then repaired by two ECO rounds that keep their routing
+(r30, r31). Detailed routing of r29 converged in 23 minutes on 8 threads
+(r25: 39), with no global-route overflow. Round 1 (``eco``, 40 minutes)
+repaired setup with buffers in its first session and by sizing after. Its
+last session ended on a script error after the database was written,
+because ``eco.tcl`` was edited while the session ran (openroad reads the
+script as it goes), and the round's last steps were run by hand with the
+same commands. Round 2 (``eco2``, 21 minutes, commit 9f26767) put
+repeaters on the long clock nets that the tree stage had left and repaired
+design rules before sizing. The figures are sign-off's, worst over every
+mode and corner: r29 and r30 from the parasitics, slack, electrical and
+clocks checks, r31 from the full run.
+
+=====================  ======================  ======================  ======================
+Figure                 r29 (routed)            r30 (round 1)           r31 (round 2)
+=====================  ======================  ======================  ======================
+Setup, slow            -2.025 ns, 1,377 ep.    -0.402 ns, 52 ep.       passes
+Hold, worst            -0.393 ns (capture)     +0.055 ns               passes
+Clock slew, typical    558.1 ps, 17 pins       531.6 ps, 17 pins       passes
+Slew over the limit    144 pins (4.531 ns)     2 pins                  none
+Capacitance            1 pin (416 fF)          1 pin (409 fF)          none
+Cells, cell area       53,888, 1,068,789 um2   54,924, 1,085,915 um2   54,984, 1,087,426 um2
+=====================  ======================  ======================  ======================
+
+Round 1's timer read -0.079 ns before its last design repair and -0.241 ns
+after, and sign-off -0.402 ns: design repair had hung single-drive fanout
+buffers on G1's reply valid after sizing, which no later step revisited::
+
+   u_group1/rsp_valid[6] (spm_group)   21  296.7 fF  3.575 ns
+   fanout19859/X (sg13g2_buf_1)         8   60.5 fF  0.403 ns
+   fanout19858/X (sg13g2_buf_1)         7   46.1 fF  0.427 ns
+
+Round 2 therefore repairs design rules before sizing in its last session.
+The tree stage had left shift clock 2's phase gate driving its group's
+clock mux 1,451 um away alone (409 fF) and two lane leaf nets on each of
+spine 3's lanes 0 and 1 over 1,200 um long, which round 2 split with 3 to
+6 repeaters each.
+
+The project's own checks on r31 pass but one: flat timing in every mode
+and corner (setup +0.089 ns and hold +0.001 ns in func, at slow and fast),
+the hold-buffer share (2.87%, 1,934 buffers, counted pass by pass), the
+scan enable against the four-cycle gap, the targets, the final-netlist
+shift, BIST and four-state runs, and the shift workload's drop (0.318%
+from the taps). The registers at the group pins still miss the 0.3 ns
+bound::
+
+   FAIL func/slow pins u_group3 core_clk 644 group registers from 4.039 to 4.387 ns,
+        383 top registers from 4.135 to 5.701 ns; farthest 1.398 ns from their mean
+   FAIL capture/slow pins u_group3 test_clk 644 group registers from 5.332 to 5.680 ns,
+        383 top registers from 5.678 to 7.243 ns; farthest 1.556 ns from their mean
+
+In func the misses come from round 2's clock repeaters on spine 2 and 3
+lanes, which the balance step at the tree never saw, and from spine 0's
+lanes 2 to 4, which it could not move. In capture the test clock reaches
+the top's registers at the pins up to 1.5 ns after the groups' pin
+registers, which was not traced further, and the balance step reads
+``core_clk`` alone. The attempts so far are the stock tree with the ECO's repeaters
+(r27: 1.579 ns) and the balanced tree with round 2's repeaters (r31:
+1.398 ns). The next one is to build the repeaters of long clock nets in
+the tree stage ahead of the balance step, and to balance the capture clock
+at the muxes.

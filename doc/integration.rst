@@ -18,18 +18,21 @@ ports, registers and ordering rules are stated in the Dolorest-SPM
 Interface Specification, and its structure in the Dolorest-SPM Design
 Specification.
 
-Every figure in these notes is read from the routed top level of run r27
-(the second timing ECO on the rebuild of r25) and from the partition layout
-of the r25 rebuild, which r26 and r27 use unchanged. Sign-off of r27 leaves
-the items in the following table open. All three lie inside the block.
+The supply figures in these notes are read from the signed-off top level
+of run r31 (the top rebuilt from its floorplan, after two ECO rounds) and
+the other figures from run r27, whose outline, pins, floorplan and RTL r31
+keeps. The clock arrivals (Section 5) and wire lengths (Section 9) of r27
+are to be read again on the release build. The partition layout is that of
+the r25 rebuild throughout. Sign-off of r31 passes every check of the
+sign-off command. One check of the project stays open, inside the block,
+as the following table gives.
 
 =====================================  ===============================  ==========================================
-Open item                              Figure (r27)                     Place
+Open item                              Figure (r31)                     Place
 =====================================  ===============================  ==========================================
-setup, ``func`` and ``bist``, slow     -0.440 ns, 63 endpoints          reply lanes from ``u_group2`` into the
-                                                                        reorder entries
-clock slew at typical (limit 150 ps)   210.4 ps on 3 clock pins         registers of ``u_spine2`` lane 1
-slew at slow (limit 2.507 ns)          2.976 ns, 58 pins                reply lanes into the reorder entries
+top registers at the group pins,       1.398 ns in func, 1.556 ns in    spine lanes behind clock repeaters (G2,
+within 0.3 ns of the mean of both      capture, at slow                 G3), test clock in capture
+sides
 =====================================  ===============================  ==========================================
 
 2. Outline
@@ -164,7 +167,7 @@ Pin                 Position             Pin                 Position
 ---------------
 
 ``VDD`` and ``VSS`` are carried by the block's TopMetal2 straps, which run
-north to south, 10 um wide. Each rail has 36 straps at a pitch of 100 um,
+north to south, 30 um wide (10 um up to run r27). Each rail has 36 straps at a pitch of 100 um,
 and the two rails alternate every 50 um. The strap centres are at
 x = 61.52 + 100 *n* um for ``VSS`` and x = 111.52 + 100 *n* um for ``VDD``,
 *n* = 0 to 35. The straps west of x = 1792.32 (18 of ``VSS``, 17 of
@@ -202,8 +205,8 @@ VSS     south   x 3161.52           0                   G3
 =====================
 
 The block runs from one supply, 1.2 V nominal, with no power domain or
-switch. At the typical corner it draws 157.5 mW with the random-traffic
-workload (131 mA per rail) and 107.7 mW with random scan shift (run r27).
+switch. At the typical corner it draws 154.9 mW with the random-traffic
+workload (129 mA per rail) and 107.0 mW with random scan shift (run r31).
 
 The specification limits the static drop of each rail to 2% at 1.25 times
 the power of the heavier workload, which is 1.6% at the measured power. It
@@ -214,25 +217,21 @@ following table.
 ==============================================  =================  =================
 Figure                                          Random traffic     Random shift
 ==============================================  =================  =================
-block power, typical corner (r27)               157.5 mW           107.7 mW
-top-level drop, worse rail (r27)                0.266% (VDD)       0.114% (VSS)
+block power, typical corner (r31)               154.9 mW           107.0 mW
+top-level drop from the six taps (r31)          0.608%             0.318%
 group drop, worse rail (r25 group)              0.093% (VSS)       0.059% (VSS)
-joined drop, sum of the two                     0.359%             0.174%
+joined drop, sum of the two                     0.701%             0.378%
 limit at the measured power                     1.6%               1.6%
-left of the limit                               1.241% (14.9 mV)   1.426% (17.1 mV)
+left of the limit                               0.899% (10.8 mV)   1.222% (14.7 mV)
 ==============================================  =================  =================
 
 The share that is left is the room for the chip grid in front of the taps,
-where the chip sets its own budget from its pads. Three conditions bound
-it. First, the sign-off analysis takes every TopMetal2 pin shape as an
-ideal source, so each strap is held at the supply over its whole length.
-The drop along the straps from the six taps, and across the grid to the
-straps without a tap, is therefore not in the top-level figure and must be
-met from the share that is left. It has not been analysed. A chip grid that
-joins every strap end on both edges, and not the six taps alone, shortens
-these paths. Second, the power is that of the typical corner and of
+where the chip sets its own budget from its pads. The sign-off analysis
+feeds each rail at the six taps alone, as ideal sources, so the drop along
+the straps from the taps is in the top-level figure. Two conditions bound
+the figures. First, the power is that of the typical corner and of
 activity from simulation without cell delays, so glitch power is left out.
-Third, the top-level runs count each group with the 17.23 mW of its own
+Second, the top-level runs count each group with the 17.23 mW of its own
 random-traffic run, also in the shift workload, where a group alone draws
 18.32 mW.
 
@@ -446,7 +445,11 @@ pins at the die edge from outside, and its supply grid meets the TopMetal2
 straps at their ends on the north and south edges and at the notch's south
 face. Because the straps run north to south on a layer whose preferred
 direction is east to west, a chip strap on TopMetal2 must stop at the
-block's edge. The notch is free on every layer.
+block's edge. The notch is free on every layer. The top's abstract draws
+its obstructions on every layer as the L, and the same polygon on the
+OVERLAP layer, which OpenROAD's placer takes as the block's footprint. Its
+SIZE is the bounding box, and a padding check that works on the bounding
+box still flags the block.
 
 11. Views and corners
 =====================
@@ -460,7 +463,7 @@ View                Level                           Content
 ==================  ==============================  ==========================================================
 GDS                 ``spm``                         merged layout with the four groups, the eight SRAMs and
                                                     the standard cells
-LEF                 ``spm``, ``spm_group``          abstracts
+LEF                 ``spm``, ``spm_group``          abstracts, the top's obstructions drawn as its L
 Liberty             ``spm``                         timing models in ``func`` and ``shift`` at slow and fast,
                                                     and at typical, where power is given
 Liberty             ``spm_group``                   timing models at slow, typical and fast

@@ -676,7 +676,7 @@ The flow computes the box from the group's abstract and the band's measured
 cut (1,511 nets at its west end, 529 um of band). With the first group
 size of Section 6.2 the box is 3,640.8 x 2,600.6 um, the notch 1,848.5 x
 1,024.4 um (20.0% of the box), the west strip 474 um and the hub 242 um wide.
-The channels between groups are 19.7 um.
+The channels between groups are 20.16 um (run r27).
 
 6.5 Groups and channels
 -----------------------

@@ -46,6 +46,10 @@ r24  spm        ECO trial, GDS      -0.805    -9.62     -0.018     0         n/a
 r25  spm        routed, GDS         -2.265    -794.4    -0.389     0         n/a  1,074,983 (cells)          top_route.rst
 r26  spm        ECO, routed, GDS    -0.587    -32.87    -0.240     0         n/a  1,091,991 (cells)          top_route.rst
 r27  spm        ECO, routed, GDS    -0.440    -11.54    +0.040     0         0    1,095,805 (cells)          top_route.rst
+r28  spm        ECO trial, GDS      -0.270    -1.53     +0.040     0         n/a  1,097,913 (cells)          top_route.rst
+r29  spm        routed, GDS         -2.025    -898.7    -0.393     0         n/a  1,068,789 (cells)          top_route.rst
+r30  spm        ECO, routed, GDS    -0.402    -9.49     +0.055     0         n/a  1,085,915 (cells)          top_route.rst
+r31  spm        ECO, GDS, sign-off  +0.089    0.00      +0.051     0         0    1,087,426 (cells)          top_route.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -108,8 +112,17 @@ included. Run r25 is the routed top on commit b185971, and r26 and r27 the
 two ECO rounds on it, with the flow of commits 8e820c1 and e26220b. The
 timing columns of r25 and r26 come from sign-off's parasitics, slack,
 electrical and clocks checks alone, and those of r27 from its full run;
-the cell area is that of the final database without fill and diodes. The
-layout picture ``spm_route.png`` is r27's.
+the cell area is that of the final database without fill and diodes.
+
+Run r28 is a third ECO round on r27 that kept the routing of unchanged
+nets, made with the flow of commit 8d08bfe before it was committed; its
+timing columns come from sign-off's parasitics, slack, electrical and
+clocks checks. Runs r29 to r31 are the top built again from the floorplan
+on the synthesis of r25, with the 30 um grid straps and the balanced clock
+tree (r29, commit 8d08bfe), and two ECO rounds that keep their routing
+(r30 with the flow of commit 8d08bfe, r31 with that of commit 9f26767). The timing columns of r29 and r30 come from the
+same four checks, and those of r31 from its full run. The layout picture
+``spm_route.png`` and the clock picture ``spm_clock.png`` are r31's.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

@@ -12,7 +12,8 @@ Dolorest-SPM Design Review
 The architecture of Dolorest-SPM was reviewed before any design work by
 working concrete cases through it step by step and recomputing its budgets.
 Rows R1 to R10 are the faults of the first review, and rows S1 to S3 those
-of a second review of the fixed architecture. A fault is serious when the
+of a second review of the fixed architecture. Rows L1 and L2 were found in
+the layout runs and changed the plan. A fault is serious when the
 block fails its specification or its sign-off in the case shown, and
 moderate when a figure is worse than first stated while the block still
 works. Every fix is part of the Dolorest-SPM Design Specification. A run
@@ -157,7 +158,8 @@ following table.
      - The top's TopMetal2 straps run north-south from the taps, and the
        groups' TopMetal1 straps run east-west beneath them. The drop is
        checked on the joined grid with the currents of both levels.
-     - IR-drop run of the top on the joined grid (planned)
+     - joined IR-drop check (``make joined-ir``) on r31, with the top fed
+       at the six taps alone: 0.701% in func, 0.378% in shift
    * - S3
      - In shift the SRAM drive registers and BIST lines carry scan data, so
        the macros' enables and ``A_BIST_EN`` follow random data, operate the
@@ -170,6 +172,25 @@ following table.
        ``shift``, which drives noise writes on the array ports (a wrapper
        without the gating fails it), and the final-netlist shift simulation
        (r14, r15)
+
+   * - L1
+     - Sign-off fed each rail over every TopMetal2 strap, which the grid
+       made pins, while the chip feeds it at six taps. Fed at the taps
+       alone, the top's 10 um straps dropped 1.11% against its 0.8%.
+     - serious
+     - The taps are the analysis's only sources, and the TopMetal2 straps
+       are 30 um wide (60% of the layer, under the 70% density limit).
+     - sign-off's IR check on r31: 0.608% in func, 0.318% in shift
+   * - L2
+     - The tree builder hangs a clock gate on the tree as if it were a
+       register, so the top's registers at the group pins, mostly behind
+       gates, were clocked up to 0.43 ns after the group's pin registers,
+       against the 0.3 ns bound around the mean of both sides.
+     - moderate
+     - A balance step after the tree moves each such gate up the tree or
+       delays it (Design Specification, Section 5.6). Clock repeaters that
+       the ECO adds later and the capture clock are not yet balanced.
+     - group-pin skew check (``make clock-tree``), open on r31
 
 2. Cases that closed
 ====================

@@ -498,9 +498,11 @@ about 3,600 scan flip-flops per group and 8,400 at the top, a chain is about
 
 ``clk`` enters on the west edge, passes the core clock mux in the west
 strip, and reaches every register through one tree of ``sg13g2_buf_16``
-buffers at most 200 um apart, with leaf clusters of at most eight sinks
-within 100 um, since the kit's Liberty limits every output to a fanout of
-eight. Each group's clock pin is a sink of the same tree. The tree builder
+buffers at most 200 um apart, with leaf clusters of at most eight sinks, since
+the kit's Liberty limits every output to a fanout of eight, and of at most
+100 um across. The subtrees behind some spine lane gates still came out with
+leaf nets over 1,200 um long (run r29), which the second ECO round splits
+with repeaters. Each group's clock pin is a sink of the same tree. The tree builder
 places it earlier than the top's registers by the group's own insertion,
 which the group's timing view gives as its maximum clock tree path
 (1.72 ns at slow). A group's registers therefore see the edge when the top's

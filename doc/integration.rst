@@ -18,12 +18,12 @@ ports, registers and ordering rules are stated in the Dolorest-SPM
 Interface Specification, and its structure in the Dolorest-SPM Design
 Specification.
 
-The supply figures in these notes are read from the signed-off top level
-of run r31 (the top rebuilt from its floorplan, after two ECO rounds) and
-the other figures from run r27, whose outline, pins, floorplan and RTL r31
-keeps. The clock arrivals (Section 5) and wire lengths (Section 9) of r27
-are to be read again on the release build. The partition layout is that of
-the r25 rebuild throughout. Sign-off of r31 passes every check of the
+The supply figures and clock arrivals in these notes are read from the
+signed-off top level of run r31 (the top rebuilt from its floorplan, after
+two ECO rounds), and the other figures from run r27, whose outline, pins,
+floorplan and RTL r31 keeps. The wire lengths (Section 9) of r27 are to be
+read again on the release build. The partition layout is that of the r25
+rebuild throughout. Sign-off of r31 passes every check of the
 sign-off command. One check of the project stays open, inside the block,
 as the following table gives.
 
@@ -266,26 +266,26 @@ never do while it is high. In ``shift`` the test clock generator divides
 section 7).
 
 The port budgets of Section 6 are set against the mean arrival of each
-clock at the block's registers. The mean arrivals of run r27 are listed in
+clock at the block's registers. The mean arrivals of run r31 are listed in
 the following table. A chip that clocks its own registers on these
 interfaces with the same insertion delay meets the budgets as written.
 
 ====================  ==========  ==========  ==========  ==========
 Clock                 Mode        Slow        Typical     Fast
 ====================  ==========  ==========  ==========  ==========
-``core_clk``          ``func``    4.345 ns    2.807 ns    1.946 ns
-``apb_clk``           ``func``    3.979 ns    2.459 ns    1.642 ns
-``test_clk``          ``func``    0.613 ns    0.400 ns    0.281 ns
-``test_clk``          capture     5.843 ns    3.729 ns    2.559 ns
-``shift_clk0``        ``shift``   5.849 ns    3.733 ns    2.561 ns
-``shift_clk1``        ``shift``   5.544 ns    3.497 ns    2.334 ns
-``shift_clk2``        ``shift``   6.036 ns    3.820 ns    2.552 ns
-``shift_clk3``        ``shift``   6.031 ns    3.927 ns    2.692 ns
+``core_clk``          ``func``    4.380 ns    2.817 ns    1.948 ns
+``apb_clk``           ``func``    4.024 ns    2.484 ns    1.656 ns
+``test_clk``          ``func``    0.630 ns    0.413 ns    0.289 ns
+``test_clk``          capture     5.917 ns    3.764 ns    2.576 ns
+``shift_clk0``        ``shift``   5.924 ns    3.768 ns    2.579 ns
+``shift_clk1``        ``shift``   5.295 ns    3.346 ns    2.236 ns
+``shift_clk2``        ``shift``   5.979 ns    3.781 ns    2.527 ns
+``shift_clk3``        ``shift``   5.921 ns    3.827 ns    2.610 ns
 ====================  ==========  ==========  ==========  ==========
 
 The registers at the ports lie close to these means. At the slow corner the
-farthest port register is 0.234 ns from the mean of ``core_clk`` (921
-registers), 0.006 ns from that of ``apb_clk`` (41) and 0.451 ns from that
+farthest port register is 0.258 ns from the mean of ``core_clk`` (921
+registers), 0.003 ns from that of ``apb_clk`` (41) and 0.421 ns from that
 of ``test_clk`` in capture (962), against a sign-off bar of 0.5 ns.
 
 6. Port timing

@@ -19,9 +19,8 @@ bank group says SIGNOFF PASS (run r15, and again in the rebuild of r25),
 and the top's full run on r31 passes every check, with setup +0.089 ns and
 hold +0.051 ns over every mode and corner, clock slew 142.3 ps, 154.9 mW,
 a static drop of 0.61% fed from the six taps of each rail, and DRC, LVS,
-antennas and routing clean (see the targets below for the verdict line of
-the run that confirms it). One of the project's own checks is open: the
-top's registers at the groups' pins lie up to 1.398 ns from the mean of
+antennas and routing clean, and says SIGNOFF PASS (31 checks passed). One
+of the project's own checks is open: the top's registers at the groups' pins lie up to 1.398 ns from the mean of
 both sides in func at slow and 1.556 ns in capture, against 0.3 ns. The
 items stand in `signoff/pending`, and the runs in `runs/top_route.rst` and
 `runs/top_signoff.rst`.
@@ -43,7 +42,8 @@ Runs r25 to r31 were made on the RTL of commit e4ea52b, the group (r25) and
 the rebuilt top (r29) from a build folder rebuilt from scratch; the top's
 figures come from the full run of `signoff run signoff/spm.toml` on r31,
 whose flow is that of commit 9f26767 and whose configuration is that of
-commit 81e7ecf, and from the project's checks on r31.
+commit 81e7ecf (SIGNOFF PASS spm: 31 passed; not applicable: frozen,
+rebuilt, faults), and from the project's checks on r31.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -100,8 +100,8 @@ top's full sign-off run 45 minutes on 8 threads, most of it DRC (runs r29
 to r31). `make signoff` has not been run as one command on r31: its steps
 were run one by one. `make handoff` then writes the hand-off views (GDS,
 LEF, Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff`
-from the final databases and their sign-off runs. `make model` runs the
-protocol models.
+from the final databases and their sign-off runs; on r31 it wrote 47
+files in about 5 minutes. `make model` runs the protocol models.
 
 ## Tools
 

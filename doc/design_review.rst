@@ -189,8 +189,22 @@ following table.
      - moderate
      - A balance step after the tree moves each such gate up the tree or
        delays it (Design Specification, Section 5.6). Clock repeaters that
-       the ECO adds later and the capture clock are not yet balanced.
-     - group-pin skew check (``make clock-tree``), open on r31
+       the ECO adds later and the capture clock are not yet balanced. The
+       registers behind each top register's clock pin were listed on r31
+       in func at slow, and three causes were found. A spine register sits
+       on a line between a port register and a group pin, where every
+       point gives the placer the same wire length, so a lane's registers
+       lay spread along the band (spine 3 lane 0 from x 772 to 2,671 um)
+       and got the long leaf nets and repeaters; those registers are the
+       late ones at G2 and G3, up to 0.9 and 1.5 ns after the mean of
+       their group's pin registers. The balance aims at the
+       group's maximum insertion (1.72 ns) where its pin registers' mean
+       lies near the middle of its minimum and maximum (1.53 ns), which
+       puts the lockup latches 0.4 to 0.6 ns late. In capture, the test
+       clock reaches the group muxes through the phase gates, on paths
+       that nothing balances against the core mux.
+     - group-pin skew check (``make clock-tree``), open on r31 and the
+       release build r32
 
 2. Cases that closed
 ====================

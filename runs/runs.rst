@@ -50,6 +50,7 @@ r28  spm        ECO trial, GDS      -0.270    -1.53     +0.040     0         n/a
 r29  spm        routed, GDS         -2.025    -898.7    -0.393     0         n/a  1,068,789 (cells)          top_route.rst
 r30  spm        ECO, routed, GDS    -0.402    -9.49     +0.055     0         n/a  1,085,915 (cells)          top_route.rst
 r31  spm        ECO, GDS, sign-off  +0.089    0.00      +0.051     0         0    1,087,426 (cells)          top_route.rst
+r32  both       release, sign-off   +0.089    0.00      +0.051     0         0    1,100,033 (cells)          release.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -123,6 +124,15 @@ tree (r29, commit 8d08bfe), and two ECO rounds that keep their routing
 (r30 with the flow of commit 8d08bfe, r31 with that of commit 9f26767). The timing columns of r29 and r30 come from the
 same four checks, and those of r31 from its full run. The layout picture
 ``spm_route.png`` and the clock picture ``spm_clock.png`` are r31's.
+
+Run r32 is the release build: both levels built from an empty build folder
+in a clean clone of commit 9a137c8 by one ``make signoff`` (15,846 s on 4
+threads for the group and 8 for the top), then ``signoff run --release``
+at both levels and ``make handoff``. Its figures equal r31's (the group's
+equal r25's): the full runs' reports differ only in a simulation's run
+time, and the own checks give the same figures. Its row gives the top's
+figures; its area column is sign-off's cell area, which counts fill and
+diodes that r31's column leaves out.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

@@ -25,6 +25,10 @@ both sides in func at slow and 1.556 ns in capture, against 0.3 ns. The
 items stand in `signoff/pending`, and the runs in `runs/top_route.rst` and
 `runs/top_signoff.rst`.
 
+Release 1.0 (tag `v1.0`, commit 9a137c8) was built as run r32 from an
+empty build folder in a clean clone, by one `make signoff`, and gave r31's
+figures again; see the section Release 1.0.
+
 The top was rebuilt from its floorplan for r29 with 30 um TopMetal2 straps
 (the drop had been judged over every strap, where the chip feeds six taps)
 and a clock tree balanced at the group pins, then repaired by two ECO
@@ -38,8 +42,10 @@ round's own timer and sign-off agree. The RTL is frozen at commit e4ea52b
 
 The targets are listed in the following table with the latest measured
 figure and the run behind it. The runs are described in `runs/runs.rst`.
-Runs r25 to r31 were made on the RTL of commit e4ea52b, the group (r25) and
-the rebuilt top (r29) from a build folder rebuilt from scratch; the top's
+Runs r25 to r32 were made on the RTL of commit e4ea52b, the group (r25) and
+the rebuilt top (r29) from a build folder rebuilt from scratch, and the
+release build r32 gave every figure of the table again from an empty build
+folder (commit 9a137c8); the top's
 figures come from the full run of `signoff run signoff/spm.toml` on r31,
 whose flow is that of commit 9f26767 and whose configuration is that of
 commit 81e7ecf (SIGNOFF PASS spm: 31 passed; not applicable: frozen,
@@ -61,7 +67,7 @@ rebuilt, faults), and from the project's checks on r31.
 | Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r15, `make targets-check-group` |
 | Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 2.87% (1,934 cells), counted pass by pass | r15, r31, `make hold-share` |
 | Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | 1.534 to 1.913 ns at slow, pins within 0.201 ns | r15, `make clock-tree-group` |
-| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | open: 4.0 to 5.7 ns at slow (func), farthest 1.398 ns (G3, behind round 2's clock repeaters); 1.556 ns in capture at slow (G3) | r31, `make clock-tree-top` |
+| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | open: 4.0 to 5.7 ns at slow (func), farthest 1.398 ns (G3, behind round 2's clock repeaters); 1.556 ns in capture at slow (G3) | r31 and r32, `make clock-tree-top` |
 | Flat timing, both levels | no violation | group alone: setup +0.144 ns, hold +0.001 ns; flat top: setup +0.089 ns at slow, hold +0.001 ns at fast, every mode passes | r15, `make flat-timing-group`; r31, `make flat-timing` |
 | Scan enable against the four-cycle gap | no violation | group: setup +27.229 ns, hold +0.481 ns; flat top: setup +27.713 ns at slow, hold +0.505 ns at slow and +2.709 ns at fast | r25, r31, `make scan-enable-timing` |
 | Scan shift, final netlist | every chain loads, captures and unloads | group and top final netlists pass | r25, r31 |
@@ -69,6 +75,35 @@ rebuilt, faults), and from the project's checks on r31.
 | Four-state reset | no unknown control output | passes on the top's final netlist | r31 |
 | Plain channels between groups | at most 40 um | 20.16 um | r27 |
 | Placed cells | about 74,000 (estimate) | about 132,000 (54,984 top, 19,225 a group) | r31, r10 |
+
+## Release 1.0
+
+Release 1.0 is commit 9a137c8, tagged `v1.0`, built as run r32
+(`runs/release.rst`). In a clean clone of the commit with an empty build
+folder:
+
+- `make signoff` ran to its end in 15,846 s (4 h 24 min; the group on 4
+  threads, the top on 8) and passed 25 of its 26 steps. The sign-off
+  command says SIGNOFF PASS for `spm_group` (29 passed) and for `spm` (30
+  passed); the lock is not applicable in a clone without it. The failed
+  step is the project's group-pin skew check (`make clock-tree`), the open
+  item below.
+- Every figure equals r31's (the group's equal r25's): the top's full
+  report differs only in a simulation's run time, and every own check gave
+  the same figures. The build is therefore repeatable at the pinned thread
+  counts.
+- `signoff run --release`: `spm_group` says SIGNOFF PASS (29 passed).
+  RELEASE_TOP_LINE
+- `make handoff` wrote 47 files, each listed in `build/handoff/MANIFEST.csv`
+  with commit 9a137c8 and a sign-off run that passed.
+
+The release is not signed off as a whole: the sign-off command passes
+both levels, but the top's registers at the groups' pins are clocked up to
+1.398 ns (func, slow) and 1.556 ns (capture, slow) from the mean of both
+sides of the pins, against the 0.3 ns that the groups' port budgets
+assume. Setup and hold still pass everywhere in the flat timing of both
+levels, since the sign-off and flat timing read the real arrivals; the
+skew bound protects the port budgets that a group's own closure assumed.
 
 ## Use
 
@@ -97,8 +132,8 @@ workload run as variants of both configurations (`make power-shift-group`,
 alone takes about 30 minutes on 4 threads, the top about 60 minutes to
 its GDS and 20 to 40 minutes for each ECO round on 8 threads, and the
 top's full sign-off run 45 minutes on 8 threads, most of it DRC (runs r29
-to r31). `make signoff` has not been run as one command on r31: its steps
-were run one by one. `make handoff` then writes the hand-off views (GDS,
+to r31). From an empty build folder, `make signoff` took 4 h 24 min as
+one command (release build r32). `make handoff` then writes the hand-off views (GDS,
 LEF, Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff`
 from the final databases and their sign-off runs; on r31 it wrote 47
 files in about 5 minutes. `make model` runs the protocol models.

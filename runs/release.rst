@@ -55,7 +55,17 @@ failure on its bad input.
 
     SIGNOFF PASS spm_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-RELEASE_TOP_VERDICT
+::
+
+    PASS  drc          3 of 3 items passed, 792 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS spm: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The top's release run took 13 minutes on 8 jobs. Its figures equal those
+of the top's run inside ``make signoff``. The lock is not applicable in
+the clone, as above. The pending list holds only the project's
+own row ``clock_skew``, a check that the sign-off command does not make,
+and the release run passed with it in place.
 
 3. make handoff
 ===============

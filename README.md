@@ -93,7 +93,9 @@ folder:
   the same figures. The build is therefore repeatable at the pinned thread
   counts.
 - `signoff run --release`: `spm_group` says SIGNOFF PASS (29 passed).
-  RELEASE_TOP_LINE
+  `spm` says SIGNOFF PASS (30 passed, in 13 minutes on 8 jobs). Its DRC
+  check passed with the note that the kit's extra rules were not run, in
+  a release of over 10,000 cells.
 - `make handoff` wrote 47 files, each listed in `build/handoff/MANIFEST.csv`
   with commit 9a137c8 and a sign-off run that passed.
 

@@ -3,15 +3,15 @@
 # ============================================================================
 # Sourced by post_cts.tcl once the tree is built. A group's port budgets
 # count from the mean arrival at its pin registers, which lie on its clock
-# pin's arrival plus the group's own insertion (the view's
-# max_clock_tree_path), and the tree builder balances the pin that way. The
+# pin's arrival plus the group's own insertion (clock_group_insertion). The
 # top's registers at the group's pins sit mostly behind clock gates (the
 # spine lanes, the reorder entries) or are lockup latches, and the builder
 # hangs each gate on the main tree as if it were a register, so that the
 # gate's own delay and its subtree come on top: 0.4 ns on spine 0's lanes
 # (r25). Each such gate, and each lockup latch, is moved to the level of
 # the main tree that brings its registers nearest their target, or is
-# delayed by buffers where it is early.
+# delayed by buffers where it is early. In the clock plan (CLOCK_PLAN=1)
+# the registers on the main tree get taps of their own (clock_taps.tcl).
 source [file join [file dirname [info script]] clock_lib.tcl]
 
 # Hook scripts run inside a procedure: shared settings are global.
@@ -29,10 +29,12 @@ set inside [clock_group_insertion]
 # ----------------------------------------------------------------------------
 # A register at the pins of several groups takes the mean of their targets.
 set targets {}
+set group_of {}
 foreach group [clock_groups] {
   set target [expr {[clock_latency [$group getName]/clk] + $inside}]
   foreach name [clock_facing_registers $group] {
     dict lappend targets $name $target
+    dict lappend group_of $name [$group getName]
   }
 }
 
@@ -42,18 +44,24 @@ foreach group [clock_groups] {
 # A branch is the clock pin that is moved: the gate above a register, or a
 # latch's own pin. Registers on the main tree are left as built.
 set branches {}
+# In the clock plan, registers on the main tree get a tap of their own.
+set edge_registers {}
 dict for {name register_targets} $targets {
   set inst [$balance_block findInst $name]
+  set target [expr {[tcl::mathop::+ {*}$register_targets] / [llength $register_targets]}]
+  set latency [clock_latency [clock_pin_name [clock_pin $inst]]]
   lassign [clock_tap $inst] driver net
   if {$driver ne "NULL" && [clock_gate_cell [$driver getInst]]} {
     set branch [clock_pin_name [[$driver getInst] findITerm CLK]]
   } elseif {[[clock_pin $inst] getMTerm] ne "NULL" && [[[clock_pin $inst] getMTerm] getName] eq "GATE_N"} {
     set branch [clock_pin_name [clock_pin $inst]]
   } else {
+    # A register at the pins of several groups (the BIST's results) has a
+    # tap of its own.
+    set key [expr {[llength [dict get $group_of $name]] == 1 ? [dict get $group_of $name] : "shared"}]
+    dict lappend edge_registers $key [list $inst $target]
     continue
   }
-  set target [expr {[tcl::mathop::+ {*}$register_targets] / [llength $register_targets]}]
-  set latency [clock_latency [clock_pin_name [clock_pin $inst]]]
   dict lappend branches $branch [expr {$latency - $target}]
 }
 
@@ -150,3 +158,9 @@ foreach move $::balance_moves {
 estimate_parasitics -placement
 utl::info FLW 312 [format "%d branches at the group pins: %d moved up the tree, %d delay buffers of %.3f ns" \
   [dict size $branches] $moved $delayed [expr {$::balance_step eq "" ? 0 : $::balance_step}]]
+
+# The clock plan (CLOCK_PLAN=1) adds a tap of its own for each edge's
+# main-tree registers (clock_taps.tcl).
+if {[clock_plan]} {
+  source [file join [file dirname [info script]] clock_taps.tcl]
+}

@@ -104,17 +104,36 @@ proc clock_groups {} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $groups]
 }
 
-# The group's own insertion to its pin registers: the slow view's
-# max_clock_tree_path
+# The clock plan of runs r33 to r36 (Design Specification, Section 5.6):
+# on with CLOCK_PLAN=1, off by default until the top signs off with it.
+proc clock_plan {} {
+  return [expr {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) eq "1"}]
+}
+
+# The group's own insertion to its pin registers. By default the slow
+# view's max_clock_tree_path. In the clock plan, the middle of its
+# min_clock_tree_path and max_clock_tree_path: a group's pin registers
+# spread over nearly the whole range (r31: 4.015 to 4.363 ns at slow,
+# against 1.342 and 1.720 ns of insertion), and its port budgets count from
+# their mean; aimed at the maximum, the top's registers stood 0.19 ns after
+# that mean.
 proc clock_group_insertion {} {
   set view_file [open [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
   set view_text [read $view_file]
   close $view_file
-  set values [regexp -all -inline {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text]
-  if {![llength $values]} {
-    utl::error FLW 311 "no max_clock_tree_path in the group's slow view"
+  set ends {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    set values [regexp -all -inline $pattern $view_text]
+    if {![llength $values]} {
+      utl::error FLW 311 "no ${kind}_clock_tree_path in the group's slow view"
+    }
+    lappend ends [tcl::mathfunc::$kind {*}[lmap {match value} $values {set value}]]
   }
-  return [tcl::mathfunc::max {*}[lmap {match value} $values {set value}]]
+  if {![clock_plan]} {
+    return [lindex $ends 1]
+  }
+  return [expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}]
 }
 
 # Top registers at a group's pins: they drive its inputs or take its outputs

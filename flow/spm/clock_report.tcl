@@ -3,8 +3,9 @@
 # ============================================================================
 # Read by the clock tree stage's report on a database with the tree built,
 # with placement parasitics, at the slow corner. A group's pin registers
-# lie on its clock pin's arrival plus the group's own insertion, which its
-# timing view gives as max_clock_tree_path.
+# lie on its clock pin's arrival plus the group's own insertion
+# (clock_group_insertion: the view's maximum, or in the clock plan the
+# middle of its minimum and maximum).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(CLOCK_REPORT_ODB)

@@ -142,6 +142,16 @@ export CTS_BUF_DISTANCE       = 200
 # of a spine lane up to 1,300 um apart on one leaf net (r22, and 798 um on
 # spine 2 lane 1 in r27).
 export CTS_CLUSTER_DIAMETER   = 100
+# The clock plan of runs r33 to r36 (Design Specification, Section 5.6):
+# spine registers beside their group pins, the balance aimed at the middle
+# of the group's insertion, taps of their own for the registers along each
+# group edge, clock repeaters at the tree stage and the capture balance.
+# Off by default, since r36 does not yet sign off with it; make CLOCK_PLAN=1
+# builds it. In the plan, clock nets whose farthest sink lies over 700 um
+# from the driver get repeaters 400 um apart after the tree is built.
+export CLOCK_PLAN            ?= 0
+export CTS_CLOCK_REACH        = 700
+export CTS_CLOCK_STEP         = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(PROJECT_DIR)/constraints/spm.sdc
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl

@@ -68,14 +68,53 @@ proc eco_clock_buffer {net loads location cell} {
   return [$driver getInst]
 }
 
+# A tree buffer's net: the sinks beyond step/2 of the driver are cut into
+# clusters along the band, none wider than step/2, and each cluster gets one
+# buffer at its centre, driven from the net itself. Every far sink then sits
+# behind one buffer. A chain on such a net put the farthest of 33 spine
+# registers five repeaters, 1 ns, behind their group's pin registers (tree
+# stage of run r33).
+proc eco_clock_fan_out {net source step cell} {
+  set far {}
+  foreach iterm [eco_clock_loads $net] {
+    set point [eco_clock_point $iterm]
+    if {[eco_clock_distance $source $point] > $step / 2.0} {
+      lappend far [list [lindex $point 0] [lindex $point 1] $iterm]
+    }
+  }
+  set far [lsort -real -index 0 [lsort -real -index 1 $far]]
+  set clusters {}
+  set cluster {}
+  foreach entry $far {
+    if {[llength $cluster] && ([eco_clock_distance [lrange [lindex $cluster 0] 0 1] [lrange $entry 0 1]] > $step / 2.0 \
+                                || [llength $cluster] >= 8)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $entry
+  }
+  if {[llength $cluster]} {
+    lappend clusters $cluster
+  }
+  foreach cluster $clusters {
+    set xs [lmap entry $cluster {lindex $entry 0}]
+    set ys [lmap entry $cluster {lindex $entry 1}]
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    eco_clock_buffer $net [lmap entry $cluster {lindex $entry 2}] $centre $cell
+  }
+  return [llength $clusters]
+}
+
 # ----------------------------------------------------------------------------
 # Long leaf nets
 # ----------------------------------------------------------------------------
 # A leaf net of the clock network (one that reaches a register's clock
 # pin), or with gated set a net that a clock-gating cell drives, whose
-# farthest sink lies more than reach um from its driver. Sinks within step/2 of the current
-# driver stay on it; the rest move behind a repeater placed toward the
-# nearest of them, at most step um away. The tree builder leaves a phase
+# farthest sink lies more than reach um from its driver. In the clock plan
+# (CLOCK_PLAN=1) a tree buffer's net gets branch buffers (eco_clock_fan_out).
+# On any other net, sinks within
+# step/2 of the current driver stay on it; the rest move behind a repeater
+# placed toward the nearest of them, at most step um away. The tree builder leaves a phase
 # gate's output unbuffered where its group's clock mux is the only sink
 # (r25: shift_clk[2], 1,450 um and 355 fF on an sg13g2_slgcp_1, limit
 # 300 fF).
@@ -115,6 +154,12 @@ proc eco_clock_split_long_nets {reach step cell gated} {
     set source [eco_clock_point [eco_clock_driver $net]]
     set rest   [eco_clock_loads $net]
     set stages 0
+    if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) eq "1" \
+          && [string match sg13g2_buf_* [[[[eco_clock_driver $net] getInst] getMaster] getName]]} {
+      set stages [eco_clock_fan_out $net $source $step $cell]
+      utl::info FLW 303 [format "clock net %s: farthest sink %.0f um from its driver, %d branch buffers" $name $far $stages]
+      continue
+    }
     while {[llength $rest] > 0} {
       set near {}
       set away {}

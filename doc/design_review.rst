@@ -188,8 +188,7 @@ following table.
        against the 0.3 ns bound around the mean of both sides.
      - moderate
      - A balance step after the tree moves each such gate up the tree or
-       delays it (Design Specification, Section 5.6). Clock repeaters that
-       the ECO adds later and the capture clock are not yet balanced. The
+       delays it (Design Specification, Section 5.6). The
        registers behind each top register's clock pin were listed on r31
        in func at slow, and three causes were found. A spine register sits
        on a line between a port register and a group pin, where every
@@ -202,9 +201,18 @@ following table.
        lies near the middle of its minimum and maximum (1.53 ns), which
        puts the lockup latches 0.4 to 0.6 ns late. In capture, the test
        clock reaches the group muxes through the phase gates, on paths
-       that nothing balances against the core mux.
+       that nothing balances against the core mux. Each cause now has a
+       step of the clock plan (Design Specification, Sections 5.6 and 6.1):
+       spine registers beside their pins at eight depths, the target at
+       the middle of the group's insertion, clock repeaters at the tree
+       stage, a tap of its own for each edge's main-tree registers, and
+       the test inputs of the clock muxes balanced (Top-Level Clock Tree at
+       the Group Pins, Section 3).
      - group-pin skew check (``make clock-tree``), open on r31 and the
-       release build r32
+       release build r32; with the clock plan (``CLOCK_PLAN=1``) on r36,
+       0.433 ns in func at slow, 0.591 ns in capture at slow, passing at
+       fast, with three of sign-off's bars missed, so the plan is off by
+       default
 
 2. Cases that closed
 ====================

@@ -534,6 +534,40 @@ on-chip variation, 5% of the clock path that launch and capture   about 0.3 ns
 do not share (reply path, about 3 ns on each side)
 ================================================================  ==========
 
+The clock plan, switched on with ``CLOCK_PLAN=1`` (for example ``make
+signoff CLOCK_PLAN=1``), changes the target and
+adds four steps. The group's own pin registers spread 0.35 ns (run r25) and
+their mean lies near the middle of the group's minimum and maximum clock
+tree paths (1.34 and 1.72 ns at slow), not at the maximum, so the plan's
+target for the top's registers at a group's pins is the group pin's
+arrival plus that middle (1.53 ns). Its steps:
+
+1. Placement puts each spine register that drives a group pin beside the
+   pin, at one of eight depths (Section 6.1), so that the registers at a
+   group's pins lie along its edge and not spread over the band.
+2. Clock nets whose farthest sink lies over 700 um from the driver get
+   repeaters: a chain 400 um apart where a gate or a mux drives them, and
+   branch buffers over clusters of sinks where a tree buffer does.
+3. Each clock gate and lockup latch above registers at the group pins is
+   moved to the level of the main tree, or delayed by buffers, that brings
+   its registers nearest the target. The registers at a group's pins that
+   hang on the main tree itself (the spine's valid and service registers
+   and the BIST's) get a small tree of their own along the edge: leaf
+   buffers over clusters at most 150 um across, one tap buffer per 1,000 um
+   of edge, fed from the nearest main-tree net that is early enough through
+   repeaters 400 um apart, and delay buffers beside the tap.
+4. In capture the test clock reaches the group muxes and the core mux on
+   different paths; their test inputs are delayed so that each group mux's
+   test arrival, less the core mux's, equals the same difference of the
+   functional arrivals.
+
+In run r36 the plan brought the farthest register at the group pins from
+1.398 to 0.433 ns in func at slow (G2) and passed at fast, with the
+insertion down from 4.0 to 5.7 ns to 3.4 to 4.1 ns, but the top missed
+three of sign-off's bars that the default flow meets (Top-Level Clock Tree
+at the Group Pins, Section 4). The plan stays off by default
+until the top signs off with it.
+
 The reply path is launched in a group and captured in the west strip, and
 the two clock paths part at the core clock mux, about 1.4 ns into the
 tree. Every nanosecond of tree after that point costs about 0.1 ns of setup
@@ -598,7 +632,19 @@ notch           x 1.84 to 3.71,       1.97 mm2    outside the block             
 
 The word address and write data run from the port registers in the west
 strip straight along the band to the spine registers, and the scheduler sees
-only valid, write and bank. The hub sits north of the band between G0 and
+only valid, write and bank. A spine register's data nets have two pins on
+each side, so the placer finds every point between its port register and
+its group pin equally good, and left one lane's registers spread along the
+band (spine 3 lane 0 from x 772 to 2,671 um, run r29). In the clock plan
+(Section 5.6), after global placement, each spine register that drives a
+group pin is therefore moved
+beside that pin, inside the band with its tie cell, and each lane gate
+beside the mean of the registers it clocks, so that the registers at a
+group's pins lie along its edge (Section 5.6). The registers of one edge
+stand at eight depths 25 um apart, taken in turn along the edge: in the
+band's first rows alone, all of their data ran along the same few rows and
+global routing kept 343 to 389 units of overflow there (runs r34 and r35,
+none with the depths, run r36). The hub sits north of the band between G0 and
 the notch, with the APB pins on the notch edges beside it. G3, beneath the
 notch, has the longest path, about 2.7 mm from the port registers to the
 middle of its pin edge.

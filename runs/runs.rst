@@ -51,6 +51,10 @@ r29  spm        routed, GDS         -2.025    -898.7    -0.393     0         n/a
 r30  spm        ECO, routed, GDS    -0.402    -9.49     +0.055     0         n/a  1,085,915 (cells)          top_route.rst
 r31  spm        ECO, GDS, sign-off  +0.089    0.00      +0.051     0         0    1,087,426 (cells)          top_route.rst
 r32  both       release, sign-off   +0.089    0.00      +0.051     0         0    1,100,033 (cells)          release.rst
+r33  spm        clock tree          not rec.  not rec.  not run    not run   n/a  not recorded               top_clock.rst
+r34  spm        global route        not rec.  not rec.  not rec.   377       n/a  not recorded               top_clock.rst
+r35  spm        global route        not rec.  not rec.  not rec.   389       n/a  not recorded               top_clock.rst
+r36  spm        ECO, four checks    -0.167    -0.17     +0.081     0         0    not recorded               top_clock.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -133,6 +137,17 @@ equal r25's): the full runs' reports differ only in a simulation's run
 time, and the own checks give the same figures. Its row gives the top's
 figures; its area column is sign-off's cell area, which counts fill and
 diodes that r31's column leaves out.
+
+Runs r33 to r36 build the top again from global placement on r31's
+floorplan and synthesis with the clock plan (Design Specification,
+Section 5.6), in build folders of their own, each adding one fix to the last; r33 to r35
+were stopped at the tree stage or in global routing, and r36 was routed
+and repaired by both ECO rounds. Their figures and causes are in
+``top_clock.rst``. r36's timing columns come from sign-off's parasitics,
+slack, electrical and clocks checks alone: the setup miss is in capture,
+and func's worst setup passes. r33 to r35 ran with earlier forms of the
+plan's scripts that the record describes; r36 with those of the commit
+that adds the record, before they were put behind the switch.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

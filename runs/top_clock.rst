@@ -1,0 +1,145 @@
+.. ============================================================================
+.. top_clock.rst  The top's clock tree at the group pins, runs r33 to r36
+.. ============================================================================
+
+======================================
+Top-Level Clock Tree at the Group Pins
+======================================
+
+1. The violation
+================
+
+The project's group-pin skew check (``make clock-tree-top``) holds the
+registers on both sides of each group's pins within 0.3 ns of their mean,
+in func and capture, at slow and fast. On r31, and again on the release
+build r32, it failed at every group; at G3 in func at slow::
+
+   FAIL func/slow pins u_group3 core_clk 644 group registers from 4.039 to 4.387 ns, 383 top registers from 4.135 to 5.701 ns; farthest 1.398 ns from their mean, at most 0.300
+
+G0 0.385, G1 0.453 and G2 0.794 ns; 0.664 ns in func at fast and 1.556 ns
+in capture at slow.
+
+2. Diagnosis
+============
+
+The clock driver above each top register at a group's pins was listed on
+r31 in func at slow (Design Review, row L2). Three causes:
+
+1. A spine register takes a lane bit from a port register in the west strip
+   and drives one group pin, with two-pin nets on each side, so every point
+   between them gives the placer the same wire length. One lane's registers
+   lay along the band from x 772 to 2,671 um (spine 3 lane 0), on leaf nets
+   up to 1,200 um long, and the second ECO round's clock repeaters put them
+   up to 1.5 ns late.
+2. The balance aimed at the group pin's arrival plus the group's maximum
+   clock tree path (1.72 ns), while the group's pin registers average the
+   middle of its minimum and maximum (1.53 ns): the lockup latches stood
+   0.4 to 0.6 ns after that mean.
+3. In capture the test clock reaches the group muxes through the phase
+   gates and the core mux on a path of its own; nothing balanced the two.
+
+3. Fixes and runs
+=================
+
+Runs r33 to r36 rebuild the top from global placement on r31's floorplan
+and synthesis. Each is judged first by the clock stage's report
+(``flow/spm/clock_report.tcl`` on the stage's database, placement
+parasitics, func at slow): the farthest top register at each group's pins
+from its target, the group pin's arrival plus 1.53 ns. The overflow column
+is the global route's, after the tree.
+
+=====  ===================================================================  =====  =====  =====  =====  ========
+Run    Change                                                               G0     G1     G2     G3     Overflow
+=====  ===================================================================  =====  =====  =====  =====  ========
+r33    spine registers beside their pins (first rows of the band); target   0.191  0.283  0.566  0.808  not run
+       at the middle of the insertion; clock repeaters at the tree stage;
+       capture balance at the clock muxes
+r34    a tap of its own for each edge's main-tree registers (spine valid    0.188  0.122  0.355  0.155  377
+       and service, BIST); G2's delay chain ran 0.3 ns slow once legalized
+r35    the taps measured again after placement and corrected                0.174  0.093  0.122  0.155  389
+r36    the spine registers of an edge at eight depths 25 um apart           0.298  0.390  0.189  0.178  0
+=====  ===================================================================  =====  =====  =====  =====  ========
+
+r33's tree left the spine's valid and service registers on leaf nets up to
+650 um across, 0.3 to 0.7 ns late at G2 and G3. A session on its database
+hung each late register further up the tree instead: the higher nets'
+drivers lie as far away, the added wires slowed the tree under them by up
+to 0.44 ns, and the registers stayed late. Hence r34's taps: leaf buffers
+over clusters at most 150 um across, a tap buffer per 1,000 um of edge,
+fed from the nearest main-tree net early enough through repeaters 400 um
+apart, and delay buffers beside the tap. In r34 the taps were measured
+with their delay buffers stacked; legalized, the chain of eleven on G2's
+tap ran 0.3 ns slow, which r35 corrects by measuring again after
+placement, twice. r34 and r35 stopped in global routing: with every spine
+register in the band's first rows all lane data ran along the same rows,
+and the router kept 343 units of overflow already on the placed database
+(r35) and 377 and 389 after the tree, horizontal, within 50 um of G1 to
+G3's pin edge. r36 spreads the registers over eight depths; the same
+global route of the placed database has no overflow.
+
+r36's taps, once placed, in the tree stage's log::
+
+   [INFO FLW-0315] u_group0: tap balance_tree_75 with 6 delay buffers once placed, 0.005 ns from the target of its 16 registers
+   [INFO FLW-0315] u_group1: tap balance_tree_178 with 5 delay buffers once placed, 0.008 ns from the target of its 16 registers
+   [INFO FLW-0315] u_group2: tap balance_tree_411 with 7 delay buffers once placed, -0.009 ns from the target of its 14 registers
+   [INFO FLW-0315] u_group3: tap balance_tree_461 with 2 delay buffers once placed, 0.012 ns from the target of its 16 registers
+   [INFO FLW-0356] test clock inputs of the clock muxes: 27 delay buffers, the core mux delayed 0.303 ns, offsets within 0.059 ns
+
+In r36 the late registers left are behind spine lane gates: the balance
+could not move them early enough, since the nets further up the tree lie
+far from the band's edge (spine 1 lane 6 0.390 ns late, G1).
+
+4. After routing (r36)
+======================
+
+r36 was routed (global route without overflow, detailed route to no
+violation in 30 min), and both ECO rounds ran. Sign-off's parasitics,
+slack, electrical and clocks checks were run on it alone (``signoff run
+signoff/spm.toml --only parasitics,slack,electrical,clocks``), then the
+group-pin skew check. Against r31, with the flow's default clock tree:
+
+===============================================  ===========  ===============
+Item                                             r31          r36
+===============================================  ===========  ===============
+group pins, func slow, farthest from the mean     G0 0.385     G0 0.289 (pass)
+                                                 G1 0.453     G1 0.354
+                                                 G2 0.794     G2 0.433
+                                                 G3 1.398     G3 0.362
+group pins, func fast, farthest                  0.664 (G3)   0.199 (G2, pass)
+group pins, capture slow, farthest               1.556 (G3)   0.591 (G1); G0
+                                                              and G3 pass
+group pins, capture fast, farthest               0.709 (G3)   0.237 (pass)
+insertion of the top's registers, func slow      4.0 to 5.7   3.4 to 4.1 ns
+setup, every mode, slow                          +0.089       -0.167 (capture)
+clock slew at typical (bar 150 ps)               142.3 ps     218.6 ps
+port skew (bar 0.5 ns)                           passes       0.800 ns
+                                                              (capture)
+===============================================  ===========  ===============
+
+Sign-off's lines on r36::
+
+   fail slew/func/typ_1p20V_25C: 218.57 ps (at most 150), g_lockup[2].g_chain[1].u_lockup/u_cell/GATE_N; 6 of 7999 pins over
+   fail port_skew/capture/slow_1p08V_125C/test_clk: 0.8002 ns (at most 0.5), u_apb/apb_rdata[29]$_DFFE_PN0P_/CLK at 6.414, mean 5.614; 41 of 962 port registers over
+   fail setup/capture/slow_1p08V_125C: -0.16723 ns (at least 0), apb_addr[5] to u_apb/apb_rdata[5]$_DFFE_PN0P_/D; 1 of 17644 endpoints miss, by 0.1672 ns in all
+
+Read from the reports, not yet fixed:
+
+- The lockup latches are branches of the balance, and the balance moved
+  them up the tree onto nets whose drivers lie far away; the slew is on
+  those latches' clock pins.
+- The capture balance delays the test inputs of the core mux and of the
+  APB mux alike (0.303 ns in r36); the APB registers then clock 0.8 ns
+  after the mean of the test clock's port registers.
+- The capture setup miss is an APB read path from ``apb_addr[5]``, whose
+  budget counts from a reference register on the core tree, to
+  ``u_apb/apb_rdata[5]``, behind two hold buffers (1.44 ns) from the test
+  modes' hold repair.
+- In r36's tree the remaining late registers at the group pins are behind
+  spine lane gates (spine 1 lane 6, 0.390 ns at the tree stage).
+
+Since the default flow signs off (r31, r32) and the plan does not yet, the
+plan is kept behind ``CLOCK_PLAN=1`` (Design Specification, Section 5.6).
+r36 was built, in a build folder of its own, with the plan's scripts as
+they stand in this record's commit but before they were put behind the
+switch; a build through ``make CLOCK_PLAN=1`` has not been run yet. The picture ``spm_clock_plan.png`` shows r36's
+clock network.

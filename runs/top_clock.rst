@@ -141,5 +141,10 @@ Since the default flow signs off (r31, r32) and the plan does not yet, the
 plan is kept behind ``CLOCK_PLAN=1`` (Design Specification, Section 5.6).
 r36 was built, in a build folder of its own, with the plan's scripts as
 they stand in this record's commit but before they were put behind the
-switch; a build through ``make CLOCK_PLAN=1`` has not been run yet. The picture ``spm_clock_plan.png`` shows r36's
+switch; a build through ``make CLOCK_PLAN=1`` has not been run yet. With
+the switch off, the tree stage of this commit run on the release build's
+placed database wrote a database whose checksum equals the release
+build's (``4_1_cts``, sha1 beginning 1ea5583db0cc018a1774), so the
+default flow's clock tree is unchanged; its placement hook was not run
+again. The picture ``spm_clock_plan.png`` shows r36's
 clock network.

@@ -765,6 +765,49 @@ Groups route signals on Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1. The top routes signals up to TopMetal1 and uses TopMetal2 for
 power only.
 
+6.8 Band repeaters
+------------------
+
+Lanes that cross the band are repeated at a pitch set by Metal5 at the slow
+corner. The flow's wire values for Metal5 are 0.684 ohm/um and 0.0857
+fF/um. With the slow Liberty's tables, and each stage's input slew taken
+from the stage before, ``sg13g2_buf_8`` gives the lowest delay per length
+at a spacing of 1,850 um (193 ps/mm, 0.20 ns of slew at the receiver), and
+``sg13g2_buf_4`` at 2,480 um (278 ps/mm). The optimum is flat: 1,000 um
+and 3,000 um cost 212 and 206 ps/mm with ``sg13g2_buf_8``. Metal4, with
+twice the capacitance per length in the flow's values, gives 1,130 um. The
+band's pitch is the shorter Metal5 figure, 1,850 um.
+
+A stage of ``sg13g2_buf_4`` or ``sg13g2_buf_8`` reaches the Liberty's max
+transition of 2.507 ns only beyond 7,400 um of Metal5, which is longer than
+the box. The slew limit therefore binds only behind the group's own output
+drivers, whose drive is that of ``sg13g2_buf_1``. An ``rsp_valid`` output
+that drives the reorder merge directly (about 40 gate inputs) uses its
+budget within 150 to 300 um.
+
+The check ``make spm-reply-lanes`` reads the top after global routing. For
+every net between a group pin and the first logic cell it reports the
+longest span without a repeater and the worst slew at the slow corner in
+func, and it fails on a span over the pitch or a slew over the max
+transition. Its results on two global-routed tops are listed in the
+following table.
+
+=================  =====  ============================  ==========================  ========================
+Run                Lanes  Longest span                  Worst slew                  Result
+=================  =====  ============================  ==========================  ========================
+r32 (release)      3,328  1,932 um (``test_mode``)      2.539 ns (``rsp_valid``)    3 spans, 2 slews over
+r36 (clock plan)   3,103  1,932 um (``test_mode``)      2.603 ns (``rsp_valid``)    3 spans, 2 slews over
+=================  =====  ============================  ==========================  ========================
+
+The reply data and request lanes stay under 510 um a span in both runs
+(440 um for requests in r36, where the spine registers stand beside the
+group pins). The spans over the pitch are a repeater chain on
+``test_mode`` and the two ``bist_fail`` lanes of G3, which run from the
+group pin to the BIST controller. The slews over the limit are the
+``rsp_valid`` lanes of two reorder merge inputs. The ECO's design repair
+brings them under the limit before sign-off (r31). No repeater is placed
+by plan yet.
+
 7. Power grid
 =============
 

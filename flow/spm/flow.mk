@@ -14,8 +14,8 @@ SPM_TOP_ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                       WORK_HOME=$(SPM_TOP_WORK) \
                       NUM_CORES=8
 
-.PHONY: spm-synth spm-floorplan spm-global-place spm-place spm-cts spm-clock-report spm-route spm-finish spm-eco \
-        spm-clean
+.PHONY: spm-synth spm-floorplan spm-global-place spm-place spm-cts spm-clock-report spm-route spm-reply-lanes \
+        spm-finish spm-eco spm-clean
 
 spm-synth:
 	$(SPM_TOP_ORFS) synth
@@ -43,6 +43,13 @@ spm-clock-report: spm-cts
 
 spm-route:
 	$(SPM_TOP_ORFS) route
+
+# Span and slew of the lanes at the group pins, at global route, against
+# the band's repeater pitch and the max transition (Design Specification,
+# Section 6.8)
+spm-reply-lanes:
+	LANES_ODB=$(SPM_TOP_RESULTS)/5_1_grt.odb \
+	  $(SPM_TOP_ORFS) RUN_SCRIPT=$(SPM_TOP_DIR)/scripts/reply_lanes.tcl RUN_LOG_NAME_STEM=5_1_reply_lanes run
 
 spm-finish:
 	$(SPM_TOP_ORFS) finish

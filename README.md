@@ -83,6 +83,7 @@ rebuilt, faults), and from the project's checks on r31.
 | Scan shift, final netlist | every chain loads, captures and unloads | group and top final netlists pass | r25, r31 |
 | BIST march, netlist | passes on all eight macros | passes on the top's final netlist with the group's | r31 |
 | Four-state reset | no unknown control output | passes on the top's final netlist | r31 |
+| Band lanes at global route | no span over the 1,850 um repeater pitch, no slew over 2.507 ns | open: 3 spans over (`test_mode` chain 1,932 um, G3's `bist_fail` 1,898 and 1,924 um), 2 `rsp_valid` slews over (2.539 ns r32, 2.603 ns r36); reply data spans under 510 um | r32 and r36 global route, `make spm-reply-lanes` |
 | Plain channels between groups | at most 40 um | 20.16 um | r27 |
 | Placed cells | about 74,000 (estimate) | about 132,000 (54,984 top, 19,225 a group) | r31, r10 |
 
@@ -174,7 +175,7 @@ at `$PDK_ROOT`.
 | `model/` | protocol models |
 | `constraints/` | SDC by mode and level |
 | `flow/` | flow settings and Tcl hooks of both levels |
-| `scripts/` | floorplan, target, hold-share, clock-tree and flat-timing checks, layout picture |
+| `scripts/` | floorplan, target, hold-share, clock-tree, band-lane and flat-timing checks, layout picture |
 | `signoff/` | sign-off configurations, limits and open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | interface and design specifications, integration notes, scan description, design review |

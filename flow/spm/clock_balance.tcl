@@ -11,7 +11,8 @@
 # (r25). Each such gate, and each lockup latch, is moved to the level of
 # the main tree that brings its registers nearest their target, or is
 # delayed by buffers where it is early. In the clock plan (CLOCK_PLAN=1)
-# the registers on the main tree get taps of their own (clock_taps.tcl).
+# the branches are not moved: each gets a feed of its own, and the
+# registers on the main tree get taps of their own (clock_taps.tcl).
 source [file join [file dirname [info script]] clock_lib.tcl]
 
 # Hook scripts run inside a procedure: shared settings are global.
@@ -44,8 +45,10 @@ foreach group [clock_groups] {
 # A branch is the clock pin that is moved: the gate above a register, or a
 # latch's own pin. Registers on the main tree are left as built.
 set branches {}
-# In the clock plan, registers on the main tree get a tap of their own.
+# In the clock plan, registers on the main tree get a tap of their own, and
+# each branch a feed of its own, measured at its registers (clock_taps.tcl).
 set edge_registers {}
+set branch_entries {}
 dict for {name register_targets} $targets {
   set inst [$balance_block findInst $name]
   set target [expr {[tcl::mathop::+ {*}$register_targets] / [llength $register_targets]}]
@@ -63,6 +66,7 @@ dict for {name register_targets} $targets {
     continue
   }
   dict lappend branches $branch [expr {$latency - $target}]
+  dict lappend branch_entries $branch [list $inst $target]
 }
 
 # ----------------------------------------------------------------------------
@@ -132,6 +136,9 @@ dict for {branch offsets} $branches {
 }
 foreach entry [lsort -real -decreasing -index 2 $order] {
   lassign $entry branch offset
+  if {[clock_plan]} {
+    continue
+  }
   if {$offset > $::balance_tolerance} {
     incr moved [balance_advance $branch $offset]
   } elseif {$offset < -$::balance_tolerance} {
@@ -160,7 +167,7 @@ utl::info FLW 312 [format "%d branches at the group pins: %d moved up the tree, 
   [dict size $branches] $moved $delayed [expr {$::balance_step eq "" ? 0 : $::balance_step}]]
 
 # The clock plan (CLOCK_PLAN=1) adds a tap of its own for each edge's
-# main-tree registers (clock_taps.tcl).
+# main-tree registers and a feed for each branch (clock_taps.tcl).
 if {[clock_plan]} {
   source [file join [file dirname [info script]] clock_taps.tcl]
 }

@@ -11,7 +11,14 @@
 # registers, against 0.3 ns allowed. Here each mux's test clock input is
 # delayed so that the test clock reaches every group mux, against the core
 # mux, at the same offset as clk does. Where a group mux is late, the core
-# and APB muxes are delayed instead, and the other group muxes with them.
+# mux is delayed instead, and the other group muxes with them.
+# The delay buffers are made in a stack at each mux, where the estimate
+# sees no wire between them; once placed they are measured again and each
+# chain corrected. The APB tree's delay chain (apb_tree.tcl) is then set
+# again against the core's registers at the ports: delayed along with the
+# core mux and estimated in a stack, the APB registers stood 0.80 ns after
+# the port registers' mean in capture at slow (run r36), against 0.5 ns
+# allowed.
 source [file join [file dirname [info script]] clock_lib.tcl]
 
 set capture_block [ord::get_db_block]
@@ -90,7 +97,6 @@ set core_delay [expr {max(0.0, -$least)}]
 set buffers 0
 if {$core_delay > $::capture_half_step} {
   incr buffers [capture_delay $core_mux 0 $core_delay]
-  incr buffers [capture_delay $apb_mux 0 $core_delay]
 }
 dict for {name entry} $offsets {
   lassign $entry mux index offset
@@ -113,3 +119,215 @@ dict for {name entry} $offsets {
 }
 utl::info FLW 356 [format "test clock inputs of the clock muxes: %d delay buffers, the core mux delayed %.3f ns, offsets within %.3f ns" \
   $buffers $core_delay $worst]
+
+# ----------------------------------------------------------------------------
+# Once placed
+# ----------------------------------------------------------------------------
+# The buffer that drives a pin directly, if it is one of the chain's
+proc capture_chain_last {pin pattern} {
+  set driver [clock_driver [$pin getNet]]
+  if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+# Each group mux's test input loses or gains the buffers that its error is
+# worth, at the step of a capture buffer as placed.
+proc capture_retime {mux phase core_func core_test} {
+  lassign [capture_arrivals $mux $phase] func test
+  set error [expr {($func - $core_func) - ($test - $core_test)}]
+  set pin [[ord::get_db_block] findITerm [$mux getName]/A1]
+  set step 0.1
+  set last [capture_chain_last $pin *capture_*]
+  if {$last ne "NULL"} {
+    set step [expr {max(0.05, [clock_latency [clock_pin_name $pin] shift_clk$phase] \
+                              - [clock_latency [clock_pin_name [$last findITerm A]] shift_clk$phase])}]
+  }
+  set change [expr {round($error / $step)}]
+  set made 0
+  while {$change < 0} {
+    set last [capture_chain_last $pin *capture_*]
+    if {$last eq "NULL"} {
+      break
+    }
+    set input_net [[$last findITerm A] getNet]
+    set output_net [[$last findITerm X] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output_net
+    $pin connect $input_net
+    incr change
+    incr made -1
+  }
+  set box [$mux getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  while {$change > 0} {
+    set name capture_$::capture_count
+    incr ::capture_count
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::balance_delay] $name]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$pin getNet]
+    $pin disconnect
+    [$inst findITerm X] connect $net
+    $pin connect $net
+    incr change -1
+    incr made
+  }
+  return $made
+}
+
+# Registers at the top's ports, on the core or the APB side, and their mean
+# test clock arrival
+proc capture_port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach inst [clock_load_registers $net] {
+        dict set found [$inst getName] $inst
+      }
+    } else {
+      set inst [clock_source_register $net]
+      if {$inst ne "NULL"} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc capture_mean_test {insts} {
+  set times {}
+  set count [llength $insts]
+  set most 64
+  if {$count > $most} {
+    set insts [lmap i [lsearch -all [lrepeat $most x] x] {lindex $insts [expr {($i * $count) / $most}]}]
+  }
+  foreach inst $insts {
+    set time [clock_latency [clock_pin_name [clock_pin $inst]] shift_clk0]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    utl::error FLW 357 "no port register sees shift_clk0"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The APB chain sits between the APB mux's output and its tree: a stage
+# more or less at the mux
+proc capture_apb_stage {apb_mux change} {
+  set output [$apb_mux findITerm X]
+  set fence [$apb_mux getGroup]
+  set box [$apb_mux getBBox]
+  while {$change < 0} {
+    set net [$output getNet]
+    set first NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match *apb_tree_delay_* [[$iterm getInst] getName]]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first eq "NULL" || [llength [$net getITerms]] != 2} {
+      utl::warn FLW 358 "the APB mux drives no chain stage alone; the chain is not shortened further"
+      break
+    }
+    set next [[$first findITerm X] getNet]
+    $output disconnect
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $net
+    $output connect $next
+    incr change
+  }
+  while {$change > 0} {
+    set name apb_tree_delay_$::apb_inserted
+    incr ::apb_inserted
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::apb_chain_cell] $name]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    if {$fence ne "NULL"} {
+      $fence addInst $inst
+    }
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    set old [$output getNet]
+    $output disconnect
+    $output connect $net
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $old
+    incr change -1
+  }
+}
+
+set apb_root [[$apb_mux findITerm X] getNet]
+set core_ports {}
+set apb_ports {}
+foreach inst [capture_port_registers] {
+  lassign [clock_tap $inst] driver net
+  if {$driver ne "NULL" && [$driver getInst] eq $apb_mux} {
+    lappend apb_ports $inst
+  } elseif {$driver ne "NULL" && [$driver getInst] eq $core_mux} {
+    lappend core_ports $inst
+  }
+}
+if {![llength $apb_ports] || ![llength $core_ports]} {
+  utl::error FLW 359 "port registers: [llength $core_ports] below the core mux, [llength $apb_ports] below the APB mux"
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [capture_arrivals $core_mux 0] core_func core_test
+  set changed 0
+  dict for {name entry} $offsets {
+    lassign $entry mux index
+    incr changed [capture_retime $mux $index $core_func $core_test]
+  }
+  # The APB chain: its stage as placed, from the mux to the chain's end
+  set gap [expr {[capture_mean_test $core_ports] - [capture_mean_test $apb_ports]}]
+  set stage_count 0
+  set net [[$apb_mux findITerm X] getNet]
+  set end [$apb_mux findITerm X]
+  while 1 {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match *apb_tree_delay_* [[$iterm getInst] getName]] && [llength [$net getITerms]] == 2} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    incr stage_count
+    set end [$next findITerm X]
+    set net [$end getNet]
+  }
+  set stage 0.1
+  if {$stage_count > 0} {
+    set stage [expr {max(0.05, ([clock_latency [clock_pin_name $end] shift_clk0] \
+                                - [clock_latency [$apb_mux getName]/X shift_clk0]) / $stage_count)}]
+  }
+  set apb_change [expr {round($gap / $stage)}]
+  capture_apb_stage $apb_mux $apb_change
+  utl::info FLW 360 [format "capture pass %d: %+d buffers at the group muxes; APB port registers %.3f ns before the core's, chain of %d stages of %.3f ns %+d" \
+    $pass $changed $gap $stage_count $stage $apb_change]
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [capture_arrivals $core_mux 0] core_func core_test
+set worst 0.0
+dict for {name entry} $offsets {
+  lassign $entry mux index
+  lassign [capture_arrivals $mux $index] func test
+  set worst [expr {max($worst, abs(($func - $core_func) - ($test - $core_test)))}]
+}
+utl::info FLW 361 [format "once placed: clock mux offsets within %.3f ns; APB port registers %.3f ns before the core's" \
+  $worst [expr {[capture_mean_test $core_ports] - [capture_mean_test $apb_ports]}]]

@@ -205,14 +205,16 @@ following table.
        step of the clock plan (Design Specification, Sections 5.6 and 6.1):
        spine registers beside their pins at eight depths, the target at
        the middle of the group's insertion, clock repeaters at the tree
-       stage, a tap of its own for each edge's main-tree registers, and
-       the test inputs of the clock muxes balanced (Top-Level Clock Tree at
-       the Group Pins, Section 3).
+       stage, a tap of its own for each edge's main-tree registers, a
+       feed of its own for each gate and lockup latch, and the test
+       inputs of the clock muxes balanced (Top-Level Clock Tree at the
+       Group Pins, Sections 3 and 5).
      - group-pin skew check (``make clock-tree``), open on r31 and the
-       release build r32; with the clock plan (``CLOCK_PLAN=1``) on r36,
-       0.433 ns in func at slow, 0.591 ns in capture at slow, passing at
-       fast, with three of sign-off's bars missed, so the plan is off by
-       default
+       release build r32; with the clock plan (``CLOCK_PLAN=1``) on r37,
+       0.357 ns in func at slow and 0.526 ns in capture at slow, passing
+       at fast, with sign-off's slack, electrical and clocks checks
+       passing; the full sign-off run has not been made with the plan, so
+       it is off by default
 
 2. Cases that closed
 ====================

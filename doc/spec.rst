@@ -548,25 +548,32 @@ arrival plus that middle (1.53 ns). Its steps:
 2. Clock nets whose farthest sink lies over 700 um from the driver get
    repeaters: a chain 400 um apart where a gate or a mux drives them, and
    branch buffers over clusters of sinks where a tree buffer does.
-3. Each clock gate and lockup latch above registers at the group pins is
-   moved to the level of the main tree, or delayed by buffers, that brings
-   its registers nearest the target. The registers at a group's pins that
-   hang on the main tree itself (the spine's valid and service registers
-   and the BIST's) get a small tree of their own along the edge: leaf
-   buffers over clusters at most 150 um across, one tap buffer per 1,000 um
-   of edge, fed from the nearest main-tree net that is early enough through
-   repeaters 400 um apart, and delay buffers beside the tap.
+3. Each clock gate and lockup latch above registers at the group pins gets
+   a feed of its own: a repeater beside the nearest net of its own clock
+   tree that arrives early enough and has room under the fanout limit,
+   repeaters 400 um apart up to the gate or latch, and delay buffers beside
+   it, as many as the latency measured at its registers asks for. The
+   registers at a group's pins that hang on the main tree itself (the
+   spine's valid and service registers and the BIST's) get a small tree of
+   their own along the edge: leaf buffers over clusters at most 150 um
+   across, one tap buffer per 1,000 um of edge, fed in the same way. Once
+   placed, every delay chain is measured twice more and loses or gains
+   buffers at its own step.
 4. In capture the test clock reaches the group muxes and the core mux on
    different paths; their test inputs are delayed so that each group mux's
    test arrival, less the core mux's, equals the same difference of the
-   functional arrivals.
+   functional arrivals, and the chains are corrected once placed. The APB
+   tree's delay chain is then set so that the APB port registers see the
+   test clock at the mean of the core's port registers.
 
-In run r36 the plan brought the farthest register at the group pins from
-1.398 to 0.433 ns in func at slow (G2) and passed at fast, with the
-insertion down from 4.0 to 5.7 ns to 3.4 to 4.1 ns, but the top missed
-three of sign-off's bars that the default flow meets (Top-Level Clock Tree
-at the Group Pins, Section 4). The plan stays off by default
-until the top signs off with it.
+In run r37 the plan brought the farthest register at the group pins from
+1.398 to 0.357 ns in func at slow (G2) and from 1.556 to 0.526 ns in
+capture at slow (G1), passing at fast, with the insertion down from 4.0 to
+5.7 ns to 3.4 to 4.1 ns. Sign-off's slack, electrical and clocks checks
+passed on it (Top-Level Clock Tree at the Group Pins, Section 5). The
+remaining misses are long delay chains and test-clock wires that the
+placement estimate times short. The plan stays off by default until the
+top's full sign-off run passes with it.
 
 The reply path is launched in a group and captured in the west strip, and
 the two clock paths part at the core clock mux, about 1.4 ns into the

@@ -55,6 +55,7 @@ r33  spm        clock tree          not rec.  not rec.  not run    not run   n/a
 r34  spm        global route        not rec.  not rec.  not rec.   377       n/a  not recorded               top_clock.rst
 r35  spm        global route        not rec.  not rec.  not rec.   389       n/a  not recorded               top_clock.rst
 r36  spm        ECO, four checks    -0.167    -0.17     +0.081     0         0    not recorded               top_clock.rst
+r37  spm        ECO, four checks    +0.039    0.00      +0.059     0         0    not recorded               top_clock.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -147,7 +148,10 @@ and repaired by both ECO rounds. Their figures and causes are in
 slack, electrical and clocks checks alone: the setup miss is in capture,
 and func's worst setup passes. r33 to r35 ran with earlier forms of the
 plan's scripts that the record describes; r36 with those of the commit
-that adds the record, before they were put behind the switch.
+that adds the record, before they were put behind the switch. r37 starts
+from r36's placed database with the branch feeds and the capture and APB
+chains corrected once placed, built with ``CLOCK_PLAN=1``, and its timing
+columns come from the same four sign-off checks, all of which passed.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

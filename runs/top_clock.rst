@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_clock.rst  The top's clock tree at the group pins, runs r33 to r36
+.. top_clock.rst  The top's clock tree at the group pins, runs r33 to r37
 .. ============================================================================
 
 ======================================
@@ -146,5 +146,121 @@ the switch off, the tree stage of this commit run on the release build's
 placed database wrote a database whose checksum equals the release
 build's (``4_1_cts``, sha1 beginning 1ea5583db0cc018a1774), so the
 default flow's clock tree is unchanged; its placement hook was not run
-again. The picture ``spm_clock_plan.png`` shows r36's
+again.
+
+5. Branch feeds (r37)
+=====================
+
+r36's three sign-off misses were traced on its routed database, with
+sign-off's extraction at slow.
+
+- The capture port skew came mostly from the APB tree's delay chain, not
+  from the capture balance. The chain of 27 ``sg13g2_buf_2`` is made in a
+  stack at the APB mux, where the placement estimate sees no wire between
+  its stages; placed, the stages lie up to 30 um apart and took 0.117 ns
+  each when routed, against the estimate's 0.09 ns. The capture balance
+  then delayed the APB mux along with the core mux by 0.303 ns.
+- The lockup latches and spine lane gates moved up the tree stayed late:
+  spine 1's lanes 1 and 3 to 6 by 0.26 to 0.40 ns, spine 0's lane 2 by
+  0.33 ns, and six lockup latches hung on group 2's clock tree by 0.2 ns.
+  The upper nets had no room under the fanout limit of eight, and the
+  latches that did move took the long wires whose slew sign-off reported.
+
+The fix, in the plan only (Design Specification, Section 5.6, steps 3 and
+4):
+
+- Each clock gate and lockup latch at the group pins is fed like a tap,
+  from the nearest net of its own clock tree that arrives early enough and
+  has room, through a repeater beside that net's driver, repeaters 400 um
+  apart and delay buffers beside the gate, counted from the latency at its
+  registers. 56 branches were fed; every chain is retimed after each of
+  two placements.
+- The capture chains at the clock muxes are measured and corrected once
+  placed, the APB mux is no longer delayed with the core mux, and the APB
+  chain is set against the mean test-clock arrival of the core's port
+  registers.
+- A latency read costs about 0.15 s here, so each branch's and tap's
+  registers are read at eight of them at most, and the capture balance at
+  64 port registers.
+
+At the tree stage every group's pin registers came within 0.106 ns of
+their target in func at slow (r36: 0.390 ns); the flow's report::
+
+   u_group0      2.343    3.874    388    3.818    3.863    3.938    0.064
+   u_group1      2.370    3.901    388    3.828    3.908    3.952    0.073
+   u_group2      2.328    3.859    386    3.781    3.851    3.921    0.078
+   u_group3      2.325    3.856    380    3.809    3.884    3.962    0.106
+
+Global routing had no overflow, and detailed routing ended with 0
+violations, after antenna repair too; both ECO rounds ran. Sign-off's parasitics, slack,
+electrical and clocks checks all passed (``signoff run signoff/spm.toml
+--only parasitics,slack,electrical,clocks``), and the group-pin skew check
+was run after them.
+
+===============================================  ===============  ===============
+Item                                             r36              r37
+===============================================  ===============  ===============
+group pins, func slow, farthest from the mean    G0 0.289         G0 0.232
+                                                 G1 0.354         G1 0.347
+                                                 G2 0.433         G2 0.357
+                                                 G3 0.362         G3 0.271
+group pins, func fast, farthest                  0.199 (pass)     0.127 (pass)
+group pins, capture slow, farthest               G0 0.240         G0 0.336
+                                                 G1 0.591         G1 0.526
+                                                 G2 0.509         G2 0.446
+                                                 G3 0.286         G3 0.225
+group pins, capture fast, farthest               0.237 (pass)     0.180 (pass)
+insertion of the top's registers, func slow      3.4 to 4.1 ns    3.4 to 4.1 ns
+setup, every mode, slow                          -0.167           +0.039
+hold, every mode, fast                           +0.081           +0.059
+clock slew at typical (bar 150 ps)               218.6 ps         58.4 ps
+port skew, capture slow (bar 0.5 ns)             0.800 ns         0.479 ns
+===============================================  ===============  ===============
+
+Sign-off's lines on r37::
+
+   PASS  parasitics   3 of 3 items passed, 114 s
+   PASS  electrical   37 of 37 items passed, 114 s
+   PASS  slack        72 of 72 items passed, 115 s
+   PASS  clocks       26 of 26 items passed, 369 s
+   figures: period_ns=8.695 setup_slack_ns=0.039495 hold_slack_ns=0.059192
+
+and of the group-pin skew check at slow::
+
+   FAIL func/slow pins u_group1 core_clk 647 group registers from 3.509 to 3.858 ns, 389 top registers from 3.533 to 4.071 ns; farthest 0.347 ns from their mean, at most 0.300
+   FAIL func/slow pins u_group2 core_clk 647 group registers from 3.564 to 3.913 ns, 389 top registers from 3.513 to 4.071 ns; farthest 0.357 ns from their mean, at most 0.300
+   FAIL capture/slow pins u_group1 test_clk 647 group registers from 5.591 to 5.940 ns, 389 top registers from 5.415 to 6.259 ns; farthest 0.526 ns from their mean, at most 0.300
+
+What is left was read on r37's routed database with sign-off's extraction
+at slow, and not yet fixed:
+
+- In func the late registers at G1 and G2 are four lockup latches on
+  group 2's clock tree, 3.83 to 3.88 ns against a target of 3.68 ns. Their
+  feeds carry 12 to 15 delay buffers each, and each ``sg13g2_buf_2`` of a
+  chain came out about 0.01 ns slower routed than estimated once placed.
+- In capture the test clock reaches the muxes of G1 and G2, against the
+  core mux, 0.202 and 0.389 ns later than clk does (G0 0.025, G3 0.046);
+  the tree stage had left all four within 0.031 ns. Their test-clock paths
+  run from the phase gates through repeater chains up to 1,461 um long,
+  which the placement estimate times short. The second ECO round added no
+  clock repeaters.
+- Both are errors of the placement estimate on long delay chains and long
+  repeated clock wires. The next step is to measure these chains on the
+  routed database, with sign-off's extraction, and correct them there, or
+  to build the lockups' delay from fewer, slower stages.
+- The APB registers' capture port skew passed with 0.021 ns to spare (the
+  APB chain again came out slower routed than estimated).
+- Only the four sign-off checks and the group-pin skew check were run on
+  r37. DRC, LVS, antennas, power, IR and the remaining own checks were
+  not, so the plan stays off by default.
+
+r37 was built in a build folder of its own from r36's placed database
+(the placement hook is the same), with the plan's scripts of this record's
+commit. ``CLOCK_PLAN=1`` was given on the command line of the flow's make
+for the tree stage and of ``make -f flow/spm/flow.mk spm-eco`` for the
+rest, and the tree stage's log shows the plan's messages. ``make signoff
+CLOCK_PLAN=1`` from the project's Makefile has not been run. With the switch off,
+the tree stage of the same commit on the release build's placed database
+again wrote the release build's database (``4_1_cts``, sha1 beginning
+1ea5583db0cc018a1774). The picture ``spm_clock_plan.png`` shows r37's
 clock network.

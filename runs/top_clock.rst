@@ -258,8 +258,12 @@ r37 was built in a build folder of its own from r36's placed database
 (the placement hook is the same), with the plan's scripts of this record's
 commit. ``CLOCK_PLAN=1`` was given on the command line of the flow's make
 for the tree stage and of ``make -f flow/spm/flow.mk spm-eco`` for the
-rest, and the tree stage's log shows the plan's messages. ``make signoff
-CLOCK_PLAN=1`` from the project's Makefile has not been run. With the switch off,
+rest, and the tree stage's log shows the plan's messages. The project
+Makefile's ``make spm-cts CLOCK_PLAN=1``, run on the release build's placed
+database, also ran the plan's steps (its log lists the taps and "57
+branches fed"), so the switch reaches the hooks through the project's make;
+that run was stopped after those steps. ``make signoff CLOCK_PLAN=1`` has
+not been run. With the switch off,
 the tree stage of the same commit on the release build's placed database
 again wrote the release build's database (``4_1_cts``, sha1 beginning
 1ea5583db0cc018a1774). The picture ``spm_clock_plan.png`` shows r37's

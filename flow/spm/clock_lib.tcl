@@ -6,13 +6,27 @@
 
 # In ns, of one clock: with the test modes free, as in the flow's own
 # constraints, a pin also sees the shift clocks.
+# In the clock plan, a register's or latch's clock pin is read at the edge
+# that it acts on, as the latencies of the group-pin skew check are read: a
+# lockup latch opens on the falling edge at GATE_N, which reached the latches
+# 0.21 ns after the rising edge through their delay chains (run r37, routed,
+# slow), so that latches balanced on the rising edge stood that much late.
+# Every other pin is read at the rising edge.
 proc clock_latency {name {clock core_clk}} {
   set pin [sta::find_pin $name]
   if {$pin eq "" || $pin eq "NULL"} {
     return {}
   }
   sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set vertex [lindex [$pin vertices] 0]
+  set edge rise
+  if {[clock_plan]} {
+    set active [::clock_arrival::active_edge $vertex]
+    if {$active ne ""} {
+      set edge $active
+    }
+  }
+  set arrivals [::clock_arrival::at_vertex $vertex $edge 1]
   if {![dict exists $arrivals $clock slow]} {
     return {}
   }

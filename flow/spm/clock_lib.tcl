@@ -69,6 +69,13 @@ proc clock_driver {net} {
   return NULL
 }
 
+# A buffer on a data path: a buffer, or a hold delay cell that the timing
+# ECO adds (the scan paths from the groups to the lockup latches take them)
+proc clock_data_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
 # The register that drives a net through buffers, or NULL
 proc clock_source_register {net} {
   while {$net ne "NULL"} {
@@ -77,7 +84,7 @@ proc clock_source_register {net} {
       return NULL
     }
     set inst [$driver getInst]
-    if {[clock_buffer_cell $inst]} {
+    if {[clock_data_buffer $inst]} {
       set net [[$inst findITerm A] getNet]
       continue
     }
@@ -97,7 +104,7 @@ proc clock_load_registers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[clock_buffer_cell $inst]} {
+      if {[clock_data_buffer $inst]} {
         lappend waiting [[$inst findITerm X] getNet]
       } elseif {[clock_sequential $inst] && $iterm ne [clock_pin $inst]} {
         lappend found $inst

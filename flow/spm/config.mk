@@ -192,6 +192,7 @@ export HOLD_SLACK_MARGIN  = 0.06
 export ECO_SOURCE ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export ECO_SDC_DIR = $(PROJECT_DIR)/constraints
 export ECO_CLOCK_TCL = $(PROJECT_DIR)/flow/spm/eco_clock.tcl
+export ECO_SKEW_TCL = $(PROJECT_DIR)/flow/spm/eco_skew.tcl
 export ECO_SPEF_FILTER_TCL = $(PROJECT_DIR)/flow/spm/spef_filter.tcl
 
 # ----------------------------------------------------------------------------

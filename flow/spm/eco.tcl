@@ -88,38 +88,43 @@ log_cmd remove_fillers
 # spread; the extraction then replaces it on the nets it holds.
 # Nets that repair adds or changes are estimated again, and so are nets
 # that an earlier session of the round changed (spef_filter.tcl).
-if {[info exists ::env(ECO_ESTIMATE)]} {
-  set detour $::env(ECO_ESTIMATE)
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scene [sta::find_scene $corner]
-    foreach {kind short} {signal signal clock clk} {
-      # The estimator gives ohm/m and F/m; set_wire_rc takes kohm/um and pF/um.
-      set r [est::wire_${short}_resistance $scene]
-      set c [est::wire_${short}_capacitance $scene]
-      set_wire_rc -corner $corner -$kind -resistance [expr {$r * 1e-9 * $detour}] \
-        -capacitance [expr {$c * 1e6 * $detour * $scale}]
+# The skew step (eco_skew.tcl) edits clock nets and sets the parasitics up
+# again the same way.
+proc eco_parasitics {} {
+  set block [ord::get_db_block]
+  if {[info exists ::env(ECO_ESTIMATE)]} {
+    set detour $::env(ECO_ESTIMATE)
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set scene [sta::find_scene $corner]
+      foreach {kind short} {signal signal clock clk} {
+        # The estimator gives ohm/m and F/m; set_wire_rc takes kohm/um and pF/um.
+        set r [est::wire_${short}_resistance $scene]
+        set c [est::wire_${short}_capacitance $scene]
+        set_wire_rc -corner $corner -$kind -resistance [expr {$r * 1e-9 * $detour}] \
+          -capacitance [expr {$c * 1e6 * $detour * $scale}]
+      }
     }
+    log_cmd estimate_parasitics -placement
   }
-  log_cmd estimate_parasitics -placement
-}
 
-set spef_file [open $::env(ECO_SOURCE)/6_final.spef]
-set spef_text [read $spef_file]
-close $spef_file
-if {[info exists ::env(ECO_ESTIMATE)]} {
-  source $::env(ECO_SPEF_FILTER_TCL)
-  lassign [spef_filter_changed $spef_text $block] spef_text kept dropped
-  utl::info FLW 294 "extraction of $kept nets read; $dropped nets changed since, estimated"
-}
+  set spef_file [open $::env(ECO_SOURCE)/6_final.spef]
+  set spef_text [read $spef_file]
+  close $spef_file
+  if {[info exists ::env(ECO_ESTIMATE)]} {
+    source $::env(ECO_SPEF_FILTER_TCL)
+    lassign [spef_filter_changed $spef_text $block] spef_text kept dropped
+    utl::info FLW 294 "extraction of $kept nets read; $dropped nets changed since, estimated"
+  }
 
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set corner_spef $::env(OBJECTS_DIR)/eco_$corner.spef
-  set corner_file [open $corner_spef w]
-  puts -nonewline $corner_file [regsub {\*C_UNIT 1 PF} $spef_text "*C_UNIT $scale PF"]
-  close $corner_file
-  log_cmd read_spef -corner $corner $corner_spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set corner_spef $::env(OBJECTS_DIR)/eco_$corner.spef
+    set corner_file [open $corner_spef w]
+    puts -nonewline $corner_file [regsub {\*C_UNIT 1 PF} $spef_text "*C_UNIT $scale PF"]
+    close $corner_file
+    log_cmd read_spef -corner $corner $corner_spef
+  }
 }
-unset spef_text
+eco_parasitics
 
 puts "Before the $mode session"
 report_worst_slack -max -digits 3
@@ -148,8 +153,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# ECO_REPAIR lists the steps in their order: clock (eco_clock.tcl),
-# design, setup, size, hold. ECO_DESIGN_MARGIN gives repair_design a slew and
+# ECO_REPAIR lists the steps in their order: clock (eco_clock.tcl), skew
+# (eco_skew.tcl), design, setup, size, hold. ECO_DESIGN_MARGIN gives repair_design a slew and
 # capacitance margin in percent.
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ns, 0.05 unset) leave room for
 # the change that routing the repaired placement again brings.
@@ -171,6 +176,20 @@ foreach step $repair {
       eco_clock_split_long_nets $reach $step sg13g2_buf_8 [info exists ::env(ECO_CLOCK_GATED_NETS)]
       # The timer's worst-slack cache misses the edited clock network (it
       # read -8.9 ns where the paths read -0.4): propagate the clocks again.
+      set_propagated_clock [all_clocks]
+      report_worst_slack -max -digits 3
+      report_worst_slack -min -digits 3
+    }
+    skew {
+      # The clock plan's feeds and clock muxes against the extraction
+      # (eco_skew.tcl): feeds and the muxes' functional offsets in the
+      # functional session, the muxes' test inputs in the capture session.
+      source $::env(ECO_SKEW_TCL)
+      switch -- $mode {
+        func    { skew_functional 2; skew_write_offsets $::env(ECO_SKEW_OFFSETS) }
+        capture { skew_capture $::env(ECO_SKEW_OFFSETS) 2 }
+        default { utl::error FLW 378 "no skew step in the $mode session" }
+      }
       set_propagated_clock [all_clocks]
       report_worst_slack -max -digits 3
       report_worst_slack -min -digits 3

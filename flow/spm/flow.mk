@@ -67,14 +67,16 @@ spm-finish:
 SPM_TOP_RESULTS_ROOT := $(SPM_TOP_WORK)/results/ihp-sg13g2/spm
 
 # $(1) source folder, $(2) variant, $(3) the first session's steps, $(4)
-# settings of every session, $(5) the last session's steps
+# settings of every session, $(5) the last session's steps, $(6) the
+# capture session's steps
 define spm_eco_round
 	mkdir -p $(SPM_TOP_RESULTS_ROOT)/$(2)
 	$(4) ECO_INCREMENTAL=1 ECO_SOURCE=$(1) ECO_MODE=func ECO_REPAIR="$(3)" ECO_INPUT=$(1)/6_final.odb \
-	  ECO_SNAPSHOT_WRITE=1 ECO_SNAPSHOT=$(SPM_TOP_RESULTS_ROOT)/$(2)/snapshot.tcl \
+	  ECO_SKEW_OFFSETS=$(SPM_TOP_RESULTS_ROOT)/$(2)/mux_offsets.tcl ECO_SNAPSHOT_WRITE=1 ECO_SNAPSHOT=$(SPM_TOP_RESULTS_ROOT)/$(2)/snapshot.tcl \
 	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_func.odb \
 	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func run
-	$(4) ECO_INCREMENTAL=1 ECO_SOURCE=$(1) ECO_MODE=capture ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_func.odb \
+	$(4) ECO_INCREMENTAL=1 ECO_SOURCE=$(1) ECO_MODE=capture ECO_REPAIR="$(6)" \
+	  ECO_SKEW_OFFSETS=$(SPM_TOP_RESULTS_ROOT)/$(2)/mux_offsets.tcl ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_func.odb \
 	  ECO_OUTPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_capture.odb \
 	  $(SPM_TOP_ORFS) FLOW_VARIANT=$(2) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_capture run
 	$(4) ECO_INCREMENTAL=1 ECO_SOURCE=$(1) ECO_MODE=shift ECO_REPAIR=hold ECO_INPUT=$(SPM_TOP_RESULTS_ROOT)/$(2)/eco_capture.odb \
@@ -90,7 +92,7 @@ define spm_eco_round
 	$(SPM_TOP_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 endef
 
-SPM_ECO_DEPS := flow/spm/eco.tcl flow/spm/eco_clock.tcl flow/spm/spef_filter.tcl \
+SPM_ECO_DEPS := flow/spm/eco.tcl flow/spm/eco_clock.tcl flow/spm/eco_skew.tcl flow/spm/spef_filter.tcl \
                 constraints/spm_func.sdc constraints/spm_capture.sdc constraints/spm_shift.sdc
 
 spm-eco: spm-finish
@@ -111,7 +113,11 @@ SPM_ECO_SETTINGS := ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=40 ECO_SETUP_MARGIN=0.3 E
 # so every later step sizes and swaps pins only, and long nets take
 # repeaters from design repair by their slew and capacitance.
 $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,design setup hold design,$(SPM_ECO_SETTINGS),size design)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,design setup hold design,$(SPM_ECO_SETTINGS),size design,hold)
+
+# In the clock plan, round 2 also sets the plan's feeds and the clock muxes'
+# test inputs against round 1's extraction (eco_skew.tcl), ahead of repair.
+SPM_ECO_SKEW := $(if $(filter 1,$(CLOCK_PLAN)),skew,)
 
 # Round 2 repairs on round 1's extraction, and puts repeaters on the clock
 # nets that the tree stage leaves long: a leaf net whose farthest sink lies
@@ -123,7 +129,7 @@ $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_EC
 # setup (round 1: -0.079 ns before the last session's design repair, -0.241
 # ns after).
 $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,clock design size hold design size,$(SPM_ECO_SETTINGS) ECO_CLOCK_GATED_NETS=1 ECO_CLOCK_REACH=700 ECO_CLOCK_STEP=400,design size)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,clock $(SPM_ECO_SKEW) design size hold design size,$(SPM_ECO_SETTINGS) ECO_CLOCK_GATED_NETS=1 ECO_CLOCK_REACH=700 ECO_CLOCK_STEP=400,design size,$(SPM_ECO_SKEW) hold)
 
 spm-clean:
 	$(SPM_TOP_ORFS) clean_all

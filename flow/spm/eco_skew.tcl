@@ -23,11 +23,12 @@
 #  - capture session: each group mux's test clock input loses or gains
 #    capture delay buffers until the test clock reaches it, against the
 #    core mux, at the functional offset; where a group mux is later than its
-#    chain can take back, the core mux's test input is delayed.
+#    chain can take back, the test inputs of the core mux and of the APB mux
+#    are delayed.
 #
-# Each pass edits the database, then sets up the parasitics again (the
-# extraction on the nets that still match it, the estimate on the rest),
-# and measures again.
+# Each pass edits the database, places the new delay buffers, sets up the
+# parasitics again (the extraction on the nets that still match it, the
+# estimate on the rest), and measures again.
 
 source [file join [file dirname [info script]] clock_lib.tcl]
 
@@ -36,6 +37,7 @@ set ::skew_delay     sg13g2_buf_2
 set ::skew_fanout    8
 set ::skew_reach     200.0
 set ::skew_made      0
+set ::skew_new       {}
 set ::skew_block     [ord::get_db_block]
 set ::skew_dbu       [$::skew_block getDbUnitsPerMicron]
 
@@ -63,6 +65,7 @@ proc skew_insert {sinks location} {
   set name skew_$::skew_made
   incr ::skew_made
   set inst [odb::dbInst_create $::skew_block [[ord::get_db] findMaster $::skew_delay] $name]
+  lappend ::skew_new $name
   $inst setLocation [expr {round([lindex $location 0] * $::skew_dbu)}] [expr {round([lindex $location 1] * $::skew_dbu)}]
   $inst setPlacementStatus PLACED
   set input [[lindex $sinks 0] getNet]
@@ -93,6 +96,29 @@ proc skew_remove {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+
+# The delay buffers made here are made at their pin, in a stack where the
+# estimate sees no wire between them; placed, the stages of a chain lie
+# apart and are slower (the APB chain of run r36: 0.117 ns a stage routed
+# against 0.09 estimated). Each pass therefore places them, every other
+# cell locked, before it measures.
+proc skew_legalize {} {
+  set status {}
+  set fresh [dict create]
+  foreach name $::skew_new {
+    dict set fresh $name 1
+  }
+  foreach inst [$::skew_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $fresh [$inst getName]]} {
+      lappend status $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $status {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Clock buffers that the edits left without loads are removed, up the
@@ -345,6 +371,7 @@ proc skew_functional {passes} {
       return
     }
     utl::info FLW 379 "[skew_remove_unloaded] clock buffers without loads removed"
+    skew_legalize
     eco_parasitics
   }
   set targets [skew_targets]
@@ -428,11 +455,21 @@ proc skew_capture {file passes} {
       set spare [expr {[llength [skew_capture_chain [dict get $muxes $key]]] * $step}]
       set core_delay [expr {max($core_delay, $error - $spare)}]
     }
+    # The APB mux's test input takes the same delay: the APB inputs' port
+    # budgets count from the core's port registers, and the APB chain was
+    # set against them (apb_tree.tcl); delayed alone, the core mux cost an
+    # APB read path 0.09 ns of setup in capture (trial on run r37).
     set edits 0
     set core_mux [dict get $muxes core]
+    set apb_mux [$::skew_block findInst u_test_clock/u_apb_mux/u_cell]
+    if {$apb_mux eq "NULL"} {
+      utl::error FLW 374 "no APB clock mux"
+    }
     for {set i 0} {$i < round($core_delay / $step)} {incr i} {
-      skew_insert [list [$core_mux findITerm A1]] [skew_location $core_mux]
-      incr edits
+      foreach mux [list $core_mux $apb_mux] {
+        skew_insert [list [$mux findITerm A1]] [skew_location $mux]
+        incr edits
+      }
     }
     set core_delay [expr {round($core_delay / $step) * $step}]
     dict for {key error} $errors {
@@ -451,10 +488,11 @@ proc skew_capture {file passes} {
         incr edits
       }
     }
-    utl::info FLW 377 [format "capture pass %d: core mux test input delayed %.2f ns, %d edits" $pass $core_delay $edits]
+    utl::info FLW 377 [format "capture pass %d: core and APB mux test inputs delayed %.2f ns, %d edits" $pass $core_delay $edits]
     if {!$edits} {
       return
     }
+    skew_legalize
     eco_parasitics
   }
 }

@@ -536,7 +536,7 @@ do not share (reply path, about 3 ns on each side)
 
 The clock plan, switched on with ``CLOCK_PLAN=1`` (for example ``make
 signoff CLOCK_PLAN=1``), changes the target and
-adds four steps. The group's own pin registers spread 0.35 ns (run r25) and
+adds five steps. The group's own pin registers spread 0.35 ns (run r25) and
 their mean lies near the middle of the group's minimum and maximum clock
 tree paths (1.34 and 1.72 ns at slow), not at the maximum, so the plan's
 target for the top's registers at a group's pins is the group pin's
@@ -565,6 +565,24 @@ arrival plus that middle (1.53 ns). Its steps:
    functional arrivals, and the chains are corrected once placed. The APB
    tree's delay chain is then set so that the APB port registers see the
    test clock at the mean of the core's port registers.
+5. The second ECO round, on the first round's extraction, measures every
+   feed of step 3 again at its registers and the clock muxes' test inputs
+   again against the core mux, and corrects them on the routed database
+   (``flow/spm/eco_skew.tcl``): a feed loses or gains delay buffers at its
+   end, a late feed with none left moves its first repeater to an earlier
+   net of the tree above its source (within 200 um), and each group mux's
+   test input loses or gains capture buffers; where a group mux is later
+   than its chain can give back, the test inputs of the core mux and the
+   APB mux are delayed together. New buffers are placed before each pass
+   measures. The round's later sessions repair hold in capture and shift
+   after these edits, and its last session routes only the nets that the
+   round changed.
+
+Every register's and latch's clock pin is read at the edge that it acts
+on, as the group-pin check reads it: a lockup latch opens on the falling
+edge at ``GATE_N``, which reached the latches of run r37 0.12 to 0.23 ns after the
+rising edge through their feeds, so that latches balanced on the rising
+edge stood that much late.
 
 In run r37 the plan brought the farthest register at the group pins from
 1.398 to 0.357 ns in func at slow (G2) and from 1.556 to 0.526 ns in

@@ -9,7 +9,7 @@
 # In the clock plan, a register's or latch's clock pin is read at the edge
 # that it acts on, as the latencies of the group-pin skew check are read: a
 # lockup latch opens on the falling edge at GATE_N, which reached the latches
-# 0.21 ns after the rising edge through their delay chains (run r37, routed,
+# 0.12 to 0.23 ns after the rising edge through their feeds (run r37, routed,
 # slow), so that latches balanced on the rising edge stood that much late.
 # Every other pin is read at the rising edge.
 proc clock_latency {name {clock core_clk}} {

@@ -107,17 +107,22 @@ spm-eco: spm-finish
 # repaired, behind weak gates on long wires (r27 round 3).
 SPM_ECO_SETTINGS := ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=40 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08
 
+# In the clock plan, each round first sets the plan's feeds and the clock
+# muxes' test inputs against the extraction that it starts from
+# (eco_skew.tcl): round 1 takes out what the tree stage's placement
+# estimate left (up to 0.37 ns on a feed, 0.39 ns at a clock mux in r37),
+# round 2 what round 1's own edits left once routed (a trial on r37: 0.3 ns
+# at G3's clock mux, whose new delay buffers the estimate timed short).
+SPM_ECO_SKEW := $(if $(filter 1,$(CLOCK_PLAN)),skew,)
+
 # Round 1 repairs setup with buffers, then by sizing alone. Setup repair
 # with buffers strung rebuffer cells in series on side paths that routing
 # made critical (r26: 28 sg13g2_buf_1 in a row, 3 ns on a scheduler path),
 # so every later step sizes and swaps pins only, and long nets take
 # repeaters from design repair by their slew and capacitance.
 $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,design setup hold design,$(SPM_ECO_SETTINGS),size design,hold)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS),eco,$(SPM_ECO_SKEW) design setup hold design,$(SPM_ECO_SETTINGS),size design,$(SPM_ECO_SKEW) hold)
 
-# In the clock plan, round 2 also sets the plan's feeds and the clock muxes'
-# test inputs against round 1's extraction (eco_skew.tcl), ahead of repair.
-SPM_ECO_SKEW := $(if $(filter 1,$(CLOCK_PLAN)),skew,)
 
 # Round 2 repairs on round 1's extraction, and puts repeaters on the clock
 # nets that the tree stage leaves long: a leaf net whose farthest sink lies

@@ -211,10 +211,18 @@ following table.
        Group Pins, Sections 3 and 5).
      - group-pin skew check (``make clock-tree``), open on r31 and the
        release build r32; with the clock plan (``CLOCK_PLAN=1``) on r37,
-       0.357 ns in func at slow and 0.526 ns in capture at slow, passing
-       at fast, with sign-off's slack, electrical and clocks checks
-       passing; the full sign-off run has not been made with the plan, so
-       it is off by default
+       0.357 ns in func at slow and 0.526 ns in capture at slow. Read on
+       r37's routed database, the lockup latches were late mostly because
+       the balance read them at the rising edge while they open on the
+       falling one (0.12 to 0.23 ns later), and the estimate set the
+       feeds and the test-clock paths up to 0.39 ns off; the plan now
+       reads the active edge and corrects feeds and clock muxes in the ECO
+       on the extraction (Top-Level Clock Tree at the Group Pins, Section
+       6). On r41 the check passed in every mode and corner (0.202 ns in
+       func, 0.214 ns in capture at slow) with sign-off's slack,
+       electrical and clocks checks passing; the full sign-off run from an
+       empty build folder has not been made with the plan, so it is off
+       by default
 
 2. Cases that closed
 ====================

@@ -587,11 +587,15 @@ edge stood that much late.
 In run r37 the plan brought the farthest register at the group pins from
 1.398 to 0.357 ns in func at slow (G2) and from 1.556 to 0.526 ns in
 capture at slow (G1), passing at fast, with the insertion down from 4.0 to
-5.7 ns to 3.4 to 4.1 ns. Sign-off's slack, electrical and clocks checks
-passed on it (Top-Level Clock Tree at the Group Pins, Section 5). The
-remaining misses are long delay chains and test-clock wires that the
-placement estimate times short. The plan stays off by default until the
-top's full sign-off run passes with it.
+5.7 ns to 3.4 to 4.1 ns. With the active edge and the ECO skew step, run
+r41 passed the group-pin check in both modes at both corners (farthest
+0.202 ns in func and 0.214 ns in capture at slow, the top's registers at
+the pins at 3.7 to 3.9 ns), and sign-off's slack, electrical and clocks
+checks passed on it (Top-Level Clock Tree at the Group Pins, Sections 5
+and 6). r41 ran the skew step in round 2 and in one more round; the flow
+now runs it in both rounds, which has not been run from the tree stage.
+The plan stays off by default until the top's full sign-off run from an
+empty build folder passes with it.
 
 The reply path is launched in a group and captured in the west strip, and
 the two clock paths part at the core clock mux, about 1.4 ns into the

@@ -56,6 +56,10 @@ r34  spm        global route        not rec.  not rec.  not rec.   377       n/a
 r35  spm        global route        not rec.  not rec.  not rec.   389       n/a  not recorded               top_clock.rst
 r36  spm        ECO, four checks    -0.167    -0.17     +0.081     0         0    not recorded               top_clock.rst
 r37  spm        ECO, four checks    +0.039    0.00      +0.059     0         0    not recorded               top_clock.rst
+r38  spm        ECO, four checks    +0.036    0.00      -0.013     0         0    not recorded               top_clock.rst
+r39  spm        ECO trial, 4 chk.   -0.091    -0.55     -0.148     n/a       0    not recorded               top_clock.rst
+r40  spm        ECO trial, 4 chk.   +0.120    0.00      -0.148     n/a       0    not recorded               top_clock.rst
+r41  spm        ECO, four checks    +0.031    0.00      +0.080     n/a       0    not recorded               top_clock.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -152,6 +156,14 @@ that adds the record, before they were put behind the switch. r37 starts
 from r36's placed database with the branch feeds and the capture and APB
 chains corrected once placed, built with ``CLOCK_PLAN=1``, and its timing
 columns come from the same four sign-off checks, all of which passed.
+r38 builds the tree again on the same placed database with the lockup
+latches read at their active edge and runs both ECO rounds with the skew
+step in round 2 (commit 6845cc5). r39 and r40 are trials of that round on
+r37's routed database (commits 6f4c869 and 6845cc5), and r41 is one more
+such round on r38's routed database; their timing columns come from the
+same four checks, their DRC column from the ECO's detailed routing, and
+their overflow is not available since the ECO routes globally only the
+nets that it changes.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

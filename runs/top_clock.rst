@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_clock.rst  The top's clock tree at the group pins, runs r33 to r37
+.. top_clock.rst  The top's clock tree at the group pins, runs r33 to r41
 .. ============================================================================
 
 ======================================
@@ -268,3 +268,129 @@ the tree stage of the same commit on the release build's placed database
 again wrote the release build's database (``4_1_cts``, sha1 beginning
 1ea5583db0cc018a1774). The picture ``spm_clock_plan.png`` shows r37's
 clock network.
+
+6. Active edge and the ECO skew step (r38 to r41)
+=================================================
+
+r37's remaining misses were read again on its routed database, with
+sign-off's extraction at slow and the functional constraints, and section
+5's account of them was partly wrong.
+
+- The group-pin check reads each register's clock pin at the edge that it
+  acts on, and a lockup latch acts on the falling edge at ``GATE_N``. The
+  falling edge reached twelve latches read 0.12 to 0.23 ns after the
+  rising edge, which the balance had read (``g_lockup[2].g_chain[0]``:
+  rising 3.836 ns, falling 4.044 ns; the check's latest top register at
+  G1 and G2, 4.071 ns, is ``g_lockup[2].g_chain[2]`` falling). The latches
+  were late by this, more than by their delay chains.
+- Against the extraction, the placement estimate of the same database put
+  the group clock pins and clock mux outputs 0.13 to 0.25 ns late (the
+  trunk is routed on the upper layers) and the feeds' ends 0.03 to 0.33 ns
+  late, so that the feeds lay up to 0.1 ns off their groups' pins in
+  either direction.
+- In capture the ECO session's reading on the extraction gave the test
+  clock at the group muxes, against the core mux and less the functional
+  offsets, as 0.025, 0.201, 0.389 and 0.046 ns for G0 to G3. At G3's mux a
+  delay buffer added at the mux made the estimated arrival earlier, not
+  later (it sharpens the slow edge of a long wire).
+
+The fixes, in the clock plan only (Design Specification, Section 5.6):
+
+- The tree stage reads every register's and latch's clock pin at its
+  active edge (``clock_latency`` in ``flow/spm/clock_lib.tcl``).
+- A skew step in the ECO (``flow/spm/eco_skew.tcl``) measures each feed at
+  its registers and each clock mux against the core mux on the round's
+  extraction, and corrects them on the routed database: delay buffers
+  removed or added at a feed's end, a feed's first repeater moved up the
+  tree above its source, capture buffers removed or added at a mux's test
+  input, and the core and APB muxes delayed together where a group mux is
+  later than its chain can give back. New buffers are placed before each
+  pass measures. The data paths to the group pins are traced through hold
+  delay cells too, which the ECO puts on the scan paths to the lockup
+  latches. The round's sessions repair hold in capture and shift after
+  the edits, and only the changed nets are routed again.
+
+Runs:
+
+- r38: r37's placed database (r36's), tree stage with the active edge
+  (commit 05d328f; the later commits change the tree stage only in
+  tracing data paths through hold delay cells, of which r38's placed
+  database has none), then both ECO rounds with the skew step in round 2
+  (commit 6845cc5).
+- r39 and r40: trials of the skew step on r37's routed database, as a
+  second round from r37's last (commits 6f4c869 and 6845cc5); r40 adds the
+  placing of new buffers and the APB mux delayed with the core mux.
+- r41: one more round of the same recipe on r38's routed database, the
+  skew step again on r38's extraction (commit 6845cc5); it stands in for
+  the skew step in round 1 as well as round 2, which the flow now runs
+  (commit 9f5a452) and which has not been run from the tree stage.
+
+r38's tree stage had every group's pin registers within 0.106 ns of their
+target (G0 0.097, G1 0.084, G2 0.078, G3 0.106; the flow's report now
+reads the lockup latches at their falling edge); global routing had no
+overflow and detailed routing 0 violations. In round 2 the skew step took
+the feeds from 0.237 to 0.098 ns off target and the clock muxes from 0.255
+to 0.047 ns, as the session estimated them. In r41 the step found the
+feeds 0.158 ns off and G3's mux 0.292 ns late once routed, and took them to
+0.064 and 0.049 ns.
+
+Sign-off's parasitics, slack, electrical and clocks checks (``signoff run
+signoff/spm.toml --only parasitics,slack,electrical,clocks``) and the
+group-pin skew check (``make clock-tree-top``), at slow unless named:
+
+===============================================  ==========  ==========  ==========  ==========  ==========
+Item                                             r37         r39         r40         r38         r41
+===============================================  ==========  ==========  ==========  ==========  ==========
+group pins, func slow, farthest                  0.357 (G2)  0.214 (G3)  0.213 (G3)  0.221 (G3)  0.202 (G3)
+group pins, func fast, farthest                  0.127       0.096       0.096       0.104       0.106
+group pins, capture slow, farthest               0.526 (G1)  0.329 (G2)  0.329 (G2)  0.269 (G2)  0.214 (G3)
+group pins, capture fast, farthest               0.180       0.261       0.261       0.166       0.118
+group-pin check sessions passed                  2 of 4      3 of 4      3 of 4      4 of 4      4 of 4
+setup, every mode                                +0.039      -0.091      +0.120      +0.036      +0.031
+hold, every mode and corner                      +0.059      -0.148      -0.148      -0.013      +0.080
+clock slew at typical (bar 150 ps)               58.4 ps     58.4 ps     58.4 ps     79.3 ps     79.3 ps
+port skew, capture slow (bar 0.5 ns)             0.479 ns    0.310 ns    0.488 ns    0.465 ns    0.469 ns
+===============================================  ==========  ==========  ==========  ==========  ==========
+
+r39's setup miss was an APB read path in capture (``apb_addr[10]`` to
+``u_apb/apb_rdata[30]``): the core mux's test input was delayed 0.2 ns
+and the APB mux's not, while the APB inputs' budgets count from the core's
+port registers; r40 delays both. The hold misses of r39, r40 and r38 are
+in capture at fast, from spine 3's lane registers into G3's request pins
+(r38: ``u_spine3/g_lane[5].word[3]`` to ``u_group3/req_addr[48]``, 7
+endpoints): G3's test clock came out later once routed than the session
+that repaired capture hold had estimated it. r41's capture session repairs
+hold on the extraction of that route.
+
+On r41 all four sign-off checks passed and the group-pin check passed in
+all four sessions, in both modes at both corners: the farthest register
+from its group's mean at slow is 0.202 ns in func and 0.214 ns in capture
+(G3), against 0.3 ns, and the top's registers at the group pins lie at 3.68
+to 3.90 ns in func at slow. Its lines::
+
+   PASS  parasitics   3 of 3 items passed, 141 s
+   PASS  electrical   37 of 37 items passed, 141 s
+   PASS  slack        72 of 72 items passed, 142 s
+   PASS  clocks       26 of 26 items passed, 438 s
+   figures: period_ns=8.695 setup_slack_ns=0.031394 hold_slack_ns=0.080274
+
+   PASS func/slow pins u_group3 core_clk 644 group registers from 3.561 to 3.909 ns, 383 top registers from 3.682 to 3.812 ns; farthest 0.202 ns from their mean, at most 0.300
+   PASS capture/slow pins u_group3 test_clk 644 group registers from 5.470 to 5.819 ns, 383 top registers from 5.590 to 5.744 ns; farthest 0.214 ns from their mean, at most 0.300
+   clock_tree: 4 sessions passed, 0 failed
+
+Lines of r38's group-pin check (``make clock-tree-top``)::
+
+   PASS func/slow pins u_group3 core_clk 644 group registers from 3.560 to 3.909 ns, 383 top registers from 3.746 to 3.859 ns; farthest 0.221 ns from their mean, at most 0.300
+   PASS capture/slow pins u_group2 test_clk 647 group registers from 5.502 to 5.850 ns, 389 top registers from 5.557 to 5.986 ns; farthest 0.269 ns from their mean, at most 0.300
+   clock_tree: 4 sessions passed, 0 failed
+
+and of its slack check::
+
+   FAIL  slack        71 of 72 items passed, 153 s
+           fail hold/capture/fast_1p32V_m40C: -0.012713 ns (at least 0), u_spine3/g_lane[5].word[3]$_DFF_P_/Q to u_group3/req_addr[48]; 7 of 17644 endpoints miss, by 0.06138 ns in all
+
+Only these checks were run on r38 to r41. DRC, LVS, antennas, power, IR,
+the other own checks and ``make signoff CLOCK_PLAN=1`` from an empty build
+folder were not; a run of the latter on commit ff6ead0 was started and
+stopped at the tree stage to free the cores for these runs. The picture
+``spm_clock_plan.png`` shows r41's clock network.

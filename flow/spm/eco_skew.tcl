@@ -458,7 +458,7 @@ proc skew_capture {file passes} {
     # The APB mux's test input takes the same delay: the APB inputs' port
     # budgets count from the core's port registers, and the APB chain was
     # set against them (apb_tree.tcl); delayed alone, the core mux cost an
-    # APB read path 0.09 ns of setup in capture (trial on run r37).
+    # APB read path 0.09 ns of setup in capture (run r39).
     set edits 0
     set core_mux [dict get $muxes core]
     set apb_mux [$::skew_block findInst u_test_clock/u_apb_mux/u_cell]

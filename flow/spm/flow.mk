@@ -111,8 +111,8 @@ SPM_ECO_SETTINGS := ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=40 ECO_SETUP_MARGIN=0.3 E
 # muxes' test inputs against the extraction that it starts from
 # (eco_skew.tcl): round 1 takes out what the tree stage's placement
 # estimate left (up to 0.37 ns on a feed, 0.39 ns at a clock mux in r37),
-# round 2 what round 1's own edits left once routed (a trial on r37: 0.3 ns
-# at G3's clock mux, whose new delay buffers the estimate timed short).
+# round 2 what round 1's own edits left once routed (runs r39 and r40: 0.3
+# ns at G3's clock mux, whose new delay buffers the estimate timed short).
 SPM_ECO_SKEW := $(if $(filter 1,$(CLOCK_PLAN)),skew,)
 
 # Round 1 repairs setup with buffers, then by sizing alone. Setup repair

@@ -28,14 +28,17 @@ items stand in `signoff/pending`, and the runs in `runs/top_route.rst` and
 A clock plan for the top, behind the switch `CLOCK_PLAN=1` and off by
 default, attacks that check at its three causes (spine registers spread
 along the band, the balance aimed at the group's maximum insertion, the
-capture clock unbalanced). On run r37 it brought the farthest register to
-0.357 ns in func at slow and 0.526 ns in capture at slow, passing at fast,
-with the insertion down from 4.0 to 5.7 ns to 3.4 to 4.1 ns, and
-sign-off's slack, electrical and clocks checks passed on it (setup +0.039
-ns, hold +0.059 ns, clock slew 58.4 ps). The remaining misses are delay
-chains and test-clock wires that the placement estimate times short. The
-full sign-off run has not been made with the plan, which therefore stays
-off. The band's lanes have a repeater pitch derived from Metal5 (Design Specification, Section 6.8) and a check at global
+capture clock unbalanced), reads each lockup latch at the falling edge
+that opens it, and corrects its feeds and the clock muxes' test inputs in
+the ECO on the routed database against the extraction. On run r41 (the
+plan's tree stage, both ECO rounds with the skew step in round 2, and one
+more such round) the group-pin check passed in all four sessions: the
+farthest register lies 0.202 ns from its group's mean in func at slow and
+0.214 ns in capture at slow, against 0.3 ns, with the top's registers at
+the pins at 3.7 to 3.9 ns, and sign-off's parasitics, slack, electrical and
+clocks checks passed (setup +0.031 ns, hold +0.080 ns, clock slew 79.3 ps).
+The full sign-off run from an empty build folder has not been made with
+the plan, which therefore stays off. The band's lanes have a repeater pitch derived from Metal5 (Design Specification, Section 6.8) and a check at global
 route (`make spm-reply-lanes`), which fails on three test and BIST spans
 and two `rsp_valid` slews. The
 runs are in `runs/top_clock.rst`.
@@ -82,7 +85,7 @@ rebuilt, faults), and from the project's checks on r31.
 | Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r15, `make targets-check-group` |
 | Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 2.87% (1,934 cells), counted pass by pass | r15, r31, `make hold-share` |
 | Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | 1.534 to 1.913 ns at slow, pins within 0.201 ns | r15, `make clock-tree-group` |
-| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | open: 4.0 to 5.7 ns at slow (func), farthest 1.398 ns (G3, behind round 2's clock repeaters); 1.556 ns in capture at slow (G3); with the clock plan 3.4 to 4.1 ns, 0.357 ns (G2) and 0.526 ns in capture (G1), fast passes, sign-off's slack, electrical and clocks checks pass | r31 and r32, `make clock-tree-top`; r37 (`CLOCK_PLAN=1`, commit of the r37 record in `runs/top_clock.rst`) |
+| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | open in the default flow: 4.0 to 5.7 ns at slow (func), farthest 1.398 ns (G3, behind round 2's clock repeaters); 1.556 ns in capture at slow (G3). Met with the clock plan on r41: 3.7 to 3.9 ns, farthest 0.202 ns in func and 0.214 ns in capture at slow, fast passing, sign-off's slack, electrical and clocks checks passing; not yet from one `make signoff CLOCK_PLAN=1` | r31 and r32, `make clock-tree-top`; r41 (`CLOCK_PLAN=1`, commit 6845cc5, `runs/top_clock.rst` section 6) |
 | Flat timing, both levels | no violation | group alone: setup +0.144 ns, hold +0.001 ns; flat top: setup +0.089 ns at slow, hold +0.001 ns at fast, every mode passes | r15, `make flat-timing-group`; r31, `make flat-timing` |
 | Scan enable against the four-cycle gap | no violation | group: setup +27.229 ns, hold +0.481 ns; flat top: setup +27.713 ns at slow, hold +0.505 ns at slow and +2.709 ns at fast | r25, r31, `make scan-enable-timing` |
 | Scan shift, final netlist | every chain loads, captures and unloads | group and top final netlists pass | r25, r31 |

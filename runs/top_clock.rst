@@ -389,8 +389,23 @@ and of its slack check::
    FAIL  slack        71 of 72 items passed, 153 s
            fail hold/capture/fast_1p32V_m40C: -0.012713 ns (at least 0), u_spine3/g_lane[5].word[3]$_DFF_P_/Q to u_group3/req_addr[48]; 7 of 17644 endpoints miss, by 0.06138 ns in all
 
-Only these checks were run on r38 to r41. DRC, LVS, antennas, power, IR,
-the other own checks and ``make signoff CLOCK_PLAN=1`` from an empty build
-folder were not; a run of the latter on commit ff6ead0 was started and
-stopped at the tree stage to free the cores for these runs. The picture
+On r41 the sign-off command's full run was then made as well (``signoff
+run signoff/spm.toml -j 8``, its own output folder): 29 checks passed,
+DRC, LVS, antennas, power and IR among them, and one failed, the record,
+whose figures are those of the release build r32 in ``runs/signoff.csv``::
+
+   FAIL  record       23 of 24 items passed, 0 s
+           fail wire_length_um: 6.076e+06, recorded as 6.205e+06 (within 1.24e+05)
+   SIGNOFF FAIL spm (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+r41's wire is 2.1% shorter than r32's, and the record is written again
+from the run that becomes the release. Of the project's own checks, flat
+timing passed in all eight sessions (func and bist at fast have the least hold
+margin, 0.001 ns) and the scan enable against the pulse gap in both; the
+hold-buffer share was not run, since r41's build folder holds only its
+last round's databases, and the joined IR, floorplan and scan targets and
+the final-netlist simulations were not run on r38 to r41. ``make signoff
+CLOCK_PLAN=1`` from an empty build folder has not been run: a run on
+commit ff6ead0 was started and stopped at the tree stage to free the cores
+for these runs. The picture
 ``spm_clock_plan.png`` shows r41's clock network.

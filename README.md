@@ -37,8 +37,10 @@ farthest register lies 0.202 ns from its group's mean in func at slow and
 0.214 ns in capture at slow, against 0.3 ns, with the top's registers at
 the pins at 3.7 to 3.9 ns, and sign-off's parasitics, slack, electrical and
 clocks checks passed (setup +0.031 ns, hold +0.080 ns, clock slew 79.3 ps).
-The full sign-off run from an empty build folder has not been made with
-the plan, which therefore stays off. The band's lanes have a repeater pitch derived from Metal5 (Design Specification, Section 6.8) and a check at global
+The sign-off command's full run on r41 passed 29 checks and failed only
+the record, which holds the release build's wire length (r41's is 2.1%
+shorter). The full sign-off run from an empty build folder has not been
+made with the plan, which therefore stays off. The band's lanes have a repeater pitch derived from Metal5 (Design Specification, Section 6.8) and a check at global
 route (`make spm-reply-lanes`), which fails on three test and BIST spans
 and two `rsp_valid` slews. The
 runs are in `runs/top_clock.rst`.

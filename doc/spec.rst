@@ -534,9 +534,8 @@ on-chip variation, 5% of the clock path that launch and capture   about 0.3 ns
 do not share (reply path, about 3 ns on each side)
 ================================================================  ==========
 
-The clock plan, switched on with ``CLOCK_PLAN=1`` (for example ``make
-signoff CLOCK_PLAN=1``), changes the target and
-adds five steps. The group's own pin registers spread 0.35 ns (run r25) and
+The clock plan, on by default (``make signoff CLOCK_PLAN=0`` turns it off
+and builds the stock balance), changes the target and adds five steps. The group's own pin registers spread 0.35 ns (run r25) and
 their mean lies near the middle of the group's minimum and maximum clock
 tree paths (1.34 and 1.72 ns at slow), not at the maximum, so the plan's
 target for the top's registers at a group's pins is the group pin's

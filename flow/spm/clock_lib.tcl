@@ -126,7 +126,7 @@ proc clock_groups {} {
 }
 
 # The clock plan of runs r33 to r36 (Design Specification, Section 5.6):
-# on with CLOCK_PLAN=1, off by default until the top signs off with it.
+# on unless CLOCK_PLAN=0 (flow/spm/config.mk sets the default to 1).
 proc clock_plan {} {
   return [expr {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) eq "1"}]
 }

@@ -146,10 +146,12 @@ export CTS_CLUSTER_DIAMETER   = 100
 # spine registers beside their group pins, the balance aimed at the middle
 # of the group's insertion, taps of their own for the registers along each
 # group edge, clock repeaters at the tree stage and the capture balance.
-# Off by default, since r36 does not yet sign off with it; make CLOCK_PLAN=1
-# builds it. In the plan, clock nets whose farthest sink lies over 700 um
-# from the driver get repeaters 400 um apart after the tree is built.
-export CLOCK_PLAN            ?= 0
+# On by default since r41 met the group-pin skew limit with it in every
+# mode and corner (runs/top_clock.rst, section 6); make CLOCK_PLAN=0 builds
+# the stock balance of r31. In the plan, clock nets whose farthest sink lies
+# over 700 um from the driver get repeaters 400 um apart after the tree is
+# built.
+export CLOCK_PLAN            ?= 1
 export CTS_CLOCK_REACH        = 700
 export CTS_CLOCK_STEP         = 400
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -25,8 +25,8 @@ both sides in func at slow and 1.556 ns in capture, against 0.3 ns. The
 items stand in `signoff/pending`, and the runs in `runs/top_route.rst` and
 `runs/top_signoff.rst`.
 
-A clock plan for the top, behind the switch `CLOCK_PLAN=1` and off by
-default, attacks that check at its three causes (spine registers spread
+A clock plan for the top, on by default (`CLOCK_PLAN=0` turns it off and
+builds the stock balance of r31), attacks that check at its three causes (spine registers spread
 along the band, the balance aimed at the group's maximum insertion, the
 capture clock unbalanced), reads each lockup latch at the falling edge
 that opens it, and corrects its feeds and the clock muxes' test inputs in

@@ -113,7 +113,14 @@ SPM_ECO_SETTINGS := ECO_ESTIMATE=1.0 ECO_DESIGN_MARGIN=40 ECO_SETUP_MARGIN=0.3 E
 # estimate left (up to 0.37 ns on a feed, 0.39 ns at a clock mux in r37),
 # round 2 what round 1's own edits left once routed (runs r39 and r40: 0.3
 # ns at G3's clock mux, whose new delay buffers the estimate timed short).
+# The switch's default is the one that the top's ORFS configuration sets,
+# read here so that the ECO's step list follows it (a default set only in
+# the configuration left the skew step out of a run, r42).
+CLOCK_PLAN   ?= $(shell sed -n 's/^export CLOCK_PLAN *?= *\([01]\).*/\1/p' $(SPM_TOP_DIR)/flow/spm/config.mk)
 SPM_ECO_SKEW := $(if $(filter 1,$(CLOCK_PLAN)),skew,)
+ifeq ($(CLOCK_PLAN),)
+  $(error CLOCK_PLAN has no default in flow/spm/config.mk)
+endif
 
 # Round 1 repairs setup with buffers, then by sizing alone. Setup repair
 # with buffers strung rebuffer cells in series on side paths that routing

@@ -55,7 +55,7 @@ SIGNOFF_STEPS := signoff-group signoff-top power-shift-group power-shift-top \
                  scan-enable-timing-group scan-enable-timing scan-enable-timing-fails joined-ir joined-ir-fails \
                  scan-shift-group scan-shift-group-fails scan-shift scan-shift-fails \
                  bist-netlist bist-netlist-fails reset-four-state reset-four-state-fails \
-                 handoff-lef-check-fails
+                 reply-lanes reply-lanes-fails handoff-lef-check-fails
 
 signoff:
 	@passed=0; failed=0; \

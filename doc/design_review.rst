@@ -223,6 +223,23 @@ following table.
        electrical and clocks checks passing; the full sign-off run from an
        empty build folder has not been made with the plan, so it is off
        by default
+   * - L3
+     - The lanes across the band were left to design repair, whose
+       repeaters the fences pull off their Steiner routes: at global route
+       a ``test_mode`` chain kept a span of 1,932 um and G3's
+       ``bist_fail`` outputs 1,924 um, over the band's pitch of 1,850 um,
+       and a reply valid output, driven as weakly as by
+       ``sg13g2_buf_1`` into 32 gate inputs, reached 2.601 ns against the
+       max transition of 2.507 ns (r43).
+     - moderate
+     - Placement ends with repeaters by plan: a buffer beside each group
+       output whose loads see over 75% of the max transition on the
+       estimate, and a repeater inside a fence on each net longer than the
+       pitch (Design Specification, Section 6.8; Band Lanes at Global
+       Route).
+     - lane check (``make reply-lanes``) at global route on r44: longest
+       span 1,777 um, worst slew 2.319 ns, both passing; it fails on r44
+       with the band repeaters taken out
 
 2. Cases that closed
 ====================

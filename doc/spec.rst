@@ -825,6 +825,8 @@ Run                Lanes  Longest span                  Worst slew              
 =================  =====  ============================  ==========================  ========================
 r32 (release)      3,328  1,932 um (``test_mode``)      2.539 ns (``rsp_valid``)    3 spans, 2 slews over
 r36 (clock plan)   3,103  1,932 um (``test_mode``)      2.603 ns (``rsp_valid``)    3 spans, 2 slews over
+r43 (clock plan)   3,105  1,932 um (``test_mode``)      2.601 ns (``rsp_valid``)    3 spans, 1 slew over
+r44 (band step)    3,126  1,777 um (``scan_in``)        2.319 ns (``rsp_valid``)    pass
 =================  =====  ============================  ==========================  ========================
 
 The reply data and request lanes stay under 510 um a span in both runs
@@ -833,8 +835,28 @@ group pins). The spans over the pitch are a repeater chain on
 ``test_mode`` and the two ``bist_fail`` lanes of G3, which run from the
 group pin to the BIST controller. The slews over the limit are the
 ``rsp_valid`` lanes of two reorder merge inputs. The ECO's design repair
-brings them under the limit before sign-off (r31). No repeater is placed
-by plan yet.
+brought them under the limit before sign-off (r31).
+
+Design repair puts its repeaters along Steiner routes over the groups, and
+the fences then pull them to the nearest fence edge; it leaves the nets
+that the groups' weak outputs drive alone (Band Lanes at Global Route,
+Section 2). So placement ends with two steps of its own, once every cell
+stands in its fence:
+
+1. A group output whose loads see more than 75% of the max transition on
+   the placement estimate gets an ``sg13g2_buf_8`` at the point of a fence
+   nearest its pin, driving all its loads. The share covers the 1.25 times
+   by which global routing read these lanes slower than the estimate (r38).
+2. A signal net whose driver lies farther than the pitch from a load gets
+   an ``sg13g2_buf_8`` for its far loads at the point inside a fence that
+   keeps the longer of the two new spans shortest, up to four rounds; the
+   step fails if a net is left over the pitch.
+
+Design repair after placement holds the other nets' slews 25% under the
+max transition for the same reason. On r44 the two steps set 6 and 8
+repeaters, and the lane check passes at global route (table above). The
+check is a step of ``make signoff`` (``make reply-lanes``), with the top
+stripped of its band repeaters as the input that it must fail on.
 
 7. Power grid
 =============

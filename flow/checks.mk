@@ -228,3 +228,31 @@ targets-check-fails:
 	  grep -q '^FAIL scan_chains' $(CHECKS)/bad/targets.log && \
 	  grep -q '^FAIL chain_ends' $(CHECKS)/bad/targets.log && \
 	  echo "target check failed on the bad chain end and the extra cells as it must"
+
+# ----------------------------------------------------------------------------
+# Band lanes at global route
+# ----------------------------------------------------------------------------
+# Span and slew of every lane at the group pins against the band's repeater
+# pitch and the max transition (Design Specification, Section 6.8), on the
+# top's global route before detailed routing.
+TOP_GRT_ODB := $(BUILD)/spm/results/ihp-sg13g2/spm/base/5_1_grt.odb
+
+.PHONY: reply-lanes reply-lanes-fails
+reply-lanes:
+	@test -e $(TOP_GRT_ODB) || { echo "FAIL no global-routed top at $(TOP_GRT_ODB)"; exit 1; }
+	@mkdir -p $(CHECKS); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spm-reply-lanes \
+	  SPM_LANES_ODB=$(abspath $(TOP_GRT_ODB)) SPM_LANES_STEM=5_1_reply_lanes > $(CHECKS)/reply_lanes.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/reply_lanes.log || echo "FAIL no verdict in $(CHECKS)/reply_lanes.log"; \
+	  test $$status -eq 0 && test $$(grep -c '^PASS' $(CHECKS)/reply_lanes.log) -eq 2
+
+# The same top with its band repeaters taken out
+reply-lanes-fails:
+	@mkdir -p $(CHECKS)/bad
+	LANES_GOOD_ODB=$(TOP_GRT_ODB) LANES_BAD_ODB=$(CHECKS)/bad/lanes.odb \
+	  openroad -no_splash -threads 1 -exit tests/cases/bad_lanes.tcl > $(CHECKS)/bad/lanes_mutate.log 2>&1
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spm-reply-lanes \
+	  SPM_LANES_ODB=$(abspath $(CHECKS)/bad/lanes.odb) SPM_LANES_STEM=bad_reply_lanes > $(CHECKS)/bad/lanes.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/lanes.log; \
+	  test $$status -ne 0 && grep -q '^FAIL repeater pitch' $(CHECKS)/bad/lanes.log && \
+	  echo "lane check failed on the top without its band repeaters as it must"

@@ -140,15 +140,18 @@ if {[info exists ::env(LANES_GUIDE)] && $::env(LANES_GUIDE) ne ""} {
   set guide_file $::env(LANES_GUIDE)
 }
 
+set placement_asked [expr {[info exists ::env(LANES_PARASITICS)] && $::env(LANES_PARASITICS) eq "placement"}]
 set unguided [lanes_without_guides]
-if {$unguided == 0} {
+if {$placement_asked} {
+  # The guides beside a later stage's database do not fit an earlier one
+} elseif {$unguided == 0} {
   set parasitics "global route, guides stored in the database"
 } elseif {[file readable $guide_file]} {
   read_guides $guide_file
   set unguided [lanes_without_guides]
   set parasitics "global route, guides read from $guide_file"
 }
-if {[info exists ::env(LANES_PARASITICS)] && $::env(LANES_PARASITICS) eq "placement"} {
+if {$placement_asked} {
   set parasitics "placement, as LANES_PARASITICS asks"
   estimate_parasitics -placement
 } elseif {$unguided == 0 && [grt::have_routes]} {

@@ -47,9 +47,12 @@ spm-route:
 # Span and slew of the lanes at the group pins, at global route, against
 # the band's repeater pitch and the max transition (Design Specification,
 # Section 6.8)
+SPM_LANES_ODB  ?= $(SPM_TOP_RESULTS)/5_1_grt.odb
+SPM_LANES_STEM ?= 5_1_reply_lanes
+
 spm-reply-lanes:
-	LANES_ODB=$(SPM_TOP_RESULTS)/5_1_grt.odb \
-	  $(SPM_TOP_ORFS) RUN_SCRIPT=$(SPM_TOP_DIR)/scripts/reply_lanes.tcl RUN_LOG_NAME_STEM=5_1_reply_lanes run
+	LANES_ODB=$(SPM_LANES_ODB) \
+	  $(SPM_TOP_ORFS) RUN_SCRIPT=$(SPM_TOP_DIR)/scripts/reply_lanes.tcl RUN_LOG_NAME_STEM=$(SPM_LANES_STEM) run
 
 spm-finish:
 	$(SPM_TOP_ORFS) finish

@@ -17,10 +17,17 @@ estimate_parasitics -placement
 # A group's reply output has no capacitance limit in its timing view, and
 # drove 0.77 pF of wire to its first repeater 3 mm away with a 3.6 ns slew
 # (run r17 trial). Long wires get repeaters before setup repair.
-repair_design -max_wire_length 500 -match_cell_footprint
+# The placement estimate read the reply valid lanes into the reorder merge
+# 1.25 times short of global routing (merge_valid[22] 2.077 against 2.601
+# ns, merge_valid[26] 1.848 against 2.322 ns, run r38), so slews are held
+# 25% under the max transition here. Repair leaves the nets that a group's
+# outputs drive over that share, and band_repeaters.tcl buffers them at the
+# pin once the cells stand in their fences.
+repair_design -max_wire_length 500 -slew_margin 25 -match_cell_footprint
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 source [file join [file dirname [info script]] regions.tcl]
 detailed_placement
+source [file join [file dirname [info script]] band_repeaters.tcl]
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max

@@ -60,6 +60,8 @@ r38  spm        ECO, four checks    +0.036    0.00      -0.013     0         0  
 r39  spm        ECO trial, 4 chk.   -0.091    -0.55     -0.148     n/a       0    not recorded               top_clock.rst
 r40  spm        ECO trial, 4 chk.   +0.120    0.00      -0.148     n/a       0    not recorded               top_clock.rst
 r41  spm        ECO, four checks    +0.031    0.00      +0.080     n/a       0    not recorded               top_clock.rst
+r43  spm        ECO, four checks    +0.195    0.00      +0.063     0         0    not recorded               top_clock.rst
+r44  spm        ECO, four checks    +0.273    0.00      +0.068     0         0    not recorded               band_lanes.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -164,6 +166,15 @@ such round on r38's routed database; their timing columns come from the
 same four checks, their DRC column from the ECO's detailed routing, and
 their overflow is not available since the ECO routes globally only the
 nets that it changes.
+
+r43 is the top of commit b3425f4, which makes the clock plan the default,
+built in a worktree from synthesis on the release group with ``make
+spm-eco``; the project's make did not see the default, so its ECO rounds
+ran without the skew step. r44 starts from r43's global placement with the
+band repeaters (Band Lanes at Global Route) and runs both ECO rounds with
+the skew step. Their timing columns come from sign-off's four checks,
+their overflow from the global route before detailed routing and their DRC
+column from the last ECO round's detailed routing.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

@@ -409,3 +409,30 @@ CLOCK_PLAN=1`` from an empty build folder has not been run: a run on
 commit ff6ead0 was started and stopped at the tree stage to free the cores
 for these runs. The picture
 ``spm_clock_plan.png`` shows r41's clock network.
+
+7. The plan as the default (r42, r43)
+=====================================
+
+Commit b3425f4 made the clock plan the default of the top's ORFS
+configuration. The switch is read in two places, though: the ORFS stages
+read it from that configuration, and the project's make reads it to give
+the ECO rounds the skew step. The make saw no default, so the rounds ran
+without the skew step. r43 is that top (a worktree of b3425f4 on the
+release group, ``make spm-eco``). Its tree stage kept every group within
+0.106 ns of its target, as r38's did, and its routed top passed
+sign-off's parasitics, slack, electrical and clocks checks (setup +0.195
+ns, hold +0.063 ns). Without the skew step, the group-pin check failed in
+capture at slow at the two groups whose clock muxes the step sets::
+
+   FAIL capture/slow pins u_group1 test_clk 647 group registers from 5.530 to 5.878 ns, 389 top registers from 5.381 to 5.928 ns; farthest 0.310 ns from their mean, at most 0.300
+   FAIL capture/slow pins u_group2 test_clk 647 group registers from 5.713 to 6.062 ns, 389 top registers from 5.393 to 5.928 ns; farthest 0.371 ns from their mean, at most 0.300
+
+and passed in func at slow (0.261 ns at G1, the farthest) and at fast.
+Commit c6bb5d2 makes the project's make read the default from the top's
+configuration, and stop if it finds none. r42, ``make signoff`` from an
+empty build folder in a clean clone, was started on b3425f4. Once the
+missing step was seen it was stopped in its first ECO round, the clone was
+moved to c6bb5d2, and ``make signoff`` was started again in the same
+folder. It signed the group off again, and built the top again from
+synthesis, because the group's step writes the group's timing views anew
+(``group-views-final``) and the top's synthesis reads them.

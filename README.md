@@ -39,11 +39,24 @@ the pins at 3.7 to 3.9 ns, and sign-off's parasitics, slack, electrical and
 clocks checks passed (setup +0.031 ns, hold +0.080 ns, clock slew 79.3 ps).
 The sign-off command's full run on r41 passed 29 checks and failed only
 the record, which holds the release build's wire length (r41's is 2.1%
-shorter). The full sign-off run from an empty build folder has not been
-made with the plan, which therefore stays off. The band's lanes have a repeater pitch derived from Metal5 (Design Specification, Section 6.8) and a check at global
-route (`make spm-reply-lanes`), which fails on three test and BIST spans
-and two `rsp_valid` slews. The
-runs are in `runs/top_clock.rst`.
+shorter). The plan is now the default (`CLOCK_PLAN=0` turns it off). Run
+r43, the default's top in a worktree, showed that the project's make had
+not seen that default and left the ECO's skew step out: the group-pin check
+then failed in capture at slow (0.310 and 0.371 ns at G1 and G2). The make
+now reads the default from the top's configuration (commit c6bb5d2).
+
+The band's lanes have a repeater pitch derived from Metal5 (Design
+Specification, Section 6.8) and a check at global route (`make
+reply-lanes`, a step of `make signoff`), which failed on the release build
+and on r43 (three test and BIST spans up to 1,932 um, `rsp_valid` slews up
+to 2.601 ns). Placement now ends with repeaters by plan: a buffer beside
+each group output whose loads see over 75% of the max transition, and a
+repeater inside a fence on each net longer than the pitch. On trial run
+r44 the lane check passed at global route (1,777 um, 2.319 ns), and after
+both ECO rounds with the skew step sign-off's slack, electrical and clocks
+checks passed (setup +0.273 ns, hold +0.068 ns) and the group-pin check
+passed in all four sessions (0.205 ns in func, 0.197 ns in capture at
+slow). The runs are in `runs/top_clock.rst` and `runs/band_lanes.rst`.
 
 Release 1.0 (tag `v1.0`, commit 9a137c8) was built as run r32 from an
 empty build folder in a clean clone, by one `make signoff`, and gave r31's
@@ -87,13 +100,13 @@ rebuilt, faults), and from the project's checks on r31.
 | Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r15, `make targets-check-group` |
 | Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 2.87% (1,934 cells), counted pass by pass | r15, r31, `make hold-share` |
 | Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | 1.534 to 1.913 ns at slow, pins within 0.201 ns | r15, `make clock-tree-group` |
-| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | open in the default flow: 4.0 to 5.7 ns at slow (func), farthest 1.398 ns (G3, behind round 2's clock repeaters); 1.556 ns in capture at slow (G3). Met with the clock plan on r41: 3.7 to 3.9 ns, farthest 0.202 ns in func and 0.214 ns in capture at slow, fast passing, sign-off's slack, electrical and clocks checks passing; not yet from one `make signoff CLOCK_PLAN=1` | r31 and r32, `make clock-tree-top`; r41 (`CLOCK_PLAN=1`, commit 6845cc5, `runs/top_clock.rst` section 6) |
+| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | open in the default flow: 4.0 to 5.7 ns at slow (func), farthest 1.398 ns (G3, behind round 2's clock repeaters); 1.556 ns in capture at slow (G3). Met with the clock plan on r41: 3.7 to 3.9 ns, farthest 0.202 ns in func and 0.214 ns in capture at slow, fast passing, sign-off's slack, electrical and clocks checks passing; on trial run r44 (both ECO rounds with the skew step, band repeaters) farthest 0.205 ns in func and 0.197 ns in capture at slow; not yet from one `make signoff` | r31 and r32, `make clock-tree-top`; r41 (`CLOCK_PLAN=1`, commit 6845cc5, `runs/top_clock.rst` section 6); r44 (`runs/band_lanes.rst`) |
 | Flat timing, both levels | no violation | group alone: setup +0.144 ns, hold +0.001 ns; flat top: setup +0.089 ns at slow, hold +0.001 ns at fast, every mode passes | r15, `make flat-timing-group`; r31, `make flat-timing` |
 | Scan enable against the four-cycle gap | no violation | group: setup +27.229 ns, hold +0.481 ns; flat top: setup +27.713 ns at slow, hold +0.505 ns at slow and +2.709 ns at fast | r25, r31, `make scan-enable-timing` |
 | Scan shift, final netlist | every chain loads, captures and unloads | group and top final netlists pass | r25, r31 |
 | BIST march, netlist | passes on all eight macros | passes on the top's final netlist with the group's | r31 |
 | Four-state reset | no unknown control output | passes on the top's final netlist | r31 |
-| Band lanes at global route | no span over the 1,850 um repeater pitch, no slew over 2.507 ns | open: 3 spans over (`test_mode` chain 1,932 um, G3's `bist_fail` 1,898 and 1,924 um), 2 `rsp_valid` slews over (2.539 ns r32, 2.603 ns r36); reply data spans under 510 um | r32 and r36 global route, `make spm-reply-lanes` |
+| Band lanes at global route | no span over the 1,850 um repeater pitch, no slew over 2.507 ns | met on trial run r44 with the band repeaters: longest span 1,777 um (`scan_in`), worst slew 2.319 ns (`rsp_valid`); open in r32 and r43 without them (`test_mode` chain 1,932 um, G3's `bist_fail` 1,924 um, `rsp_valid` 2.601 ns); not yet from one `make signoff` | r44 (`runs/band_lanes.rst`), `make reply-lanes`; r32, r43 |
 | Plain channels between groups | at most 40 um | 20.16 um | r27 |
 | Placed cells | about 74,000 (estimate) | about 132,000 (54,984 top, 19,225 a group) | r31, r10 |
 

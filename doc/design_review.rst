@@ -220,9 +220,11 @@ following table.
        on the extraction (Top-Level Clock Tree at the Group Pins, Section
        6). On r41 the check passed in every mode and corner (0.202 ns in
        func, 0.214 ns in capture at slow) with sign-off's slack,
-       electrical and clocks checks passing; the full sign-off run from an
-       empty build folder has not been made with the plan, so it is off
-       by default
+       electrical and clocks checks passing. The plan is now the default;
+       on trial run r44 (both ECO rounds with the skew step) the check
+       passed in every session (0.205 ns in func, 0.197 ns in capture at
+       slow). The full sign-off run from an empty build folder with the
+       plan had not finished when this was written
    * - L3
      - The lanes across the band were left to design repair, whose
        repeaters the fences pull off their Steiner routes: at global route

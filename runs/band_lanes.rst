@@ -137,6 +137,25 @@ four sessions (farthest 0.205 ns in func and 0.197 ns in capture at slow)::
    PASS capture/slow pins u_group3 test_clk 644 group registers from 5.535 to 5.884 ns, 383 top registers from 5.652 to 5.809 ns; farthest 0.197 ns from their mean, at most 0.300
    clock_tree: 4 sessions passed, 0 failed
 
+The sign-off command's full run on r44 (``signoff run signoff/spm.toml
+-j 4``, its own output folder) passed 29 checks, DRC, LVS, antennas,
+routing, power (156.4 mW) and IR among them, and failed the record, which
+holds the release build's figures::
+
+   FAIL  record       22 of 24 items passed, 0 s
+           fail setup_slack_ns: 0.27331, recorded as 0.089132 (within 0.174)
+           fail wire_length_um: 6.0805e+06, recorded as 6.205e+06 (within 1.24e+05)
+   SIGNOFF FAIL spm (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+Of the project's own checks on r44, flat timing passed in all eight
+sessions (least margin hold +0.001 ns in bist at fast, the group's own
+path), scan enable against the pulse gap in both corners, the hold-buffer
+share (2.78%, 1,881 buffers counted over 14 passes) and the scan targets
+(six chains of 1,327 to 1,328 flip-flops). The joined IR check was run
+without the shift workload's power run and without an IR figure in the
+folder that it reads, and failed on those missing inputs; it has not been
+judged on r44. The final-netlist simulations were not run on r44.
+
 r43, the same top without the band step and without the skew step, passed
 the four sign-off checks with setup +0.195 ns and hold +0.063 ns (Top-Level
 Clock Tree at the Group Pins, Section 7).

@@ -56,7 +56,10 @@ r44 the lane check passed at global route (1,777 um, 2.319 ns), and after
 both ECO rounds with the skew step sign-off's slack, electrical and clocks
 checks passed (setup +0.273 ns, hold +0.068 ns) and the group-pin check
 passed in all four sessions (0.205 ns in func, 0.197 ns in capture at
-slow). The runs are in `runs/top_clock.rst` and `runs/band_lanes.rst`.
+slow). The sign-off command's full run on r44 passed 29 checks and failed
+only the record (r44's setup slack and wire length differ from the release
+build's), and flat timing, scan enable, hold-buffer share and scan targets
+passed on it. The runs are in `runs/top_clock.rst` and `runs/band_lanes.rst`.
 
 Release 1.0 (tag `v1.0`, commit 9a137c8) was built as run r32 from an
 empty build folder in a clean clone, by one `make signoff`, and gave r31's

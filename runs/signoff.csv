@@ -13,14 +13,14 @@ spm,core_area_um2,9.32644e+06
 spm,die_area_um2,9.46841e+06
 spm,excepted_endpoints,588
 spm,exceptions,21
-spm,hold_slack_ns,0.050702
+spm,hold_slack_ns,0.068205
 spm,max_delays_ns,8.695
 spm,period_ns,8.695
 spm,power_mw,157.506
-spm,setup_slack_ns,0.089132
+spm,setup_slack_ns,0.273312
 spm,synth_cells,34909
 spm,timed_endpoints,76023
-spm,wire_length_um,6.20504e+06
+spm,wire_length_um,6.0805e+06
 spm_group,bench_cycles,3746
 spm_group,bench_hotbank_stall_rate,0.8515
 spm_group,bench_shift_end_ns,24651

@@ -436,3 +436,31 @@ moved to c6bb5d2, and ``make signoff`` was started again in the same
 folder. It signed the group off again, and built the top again from
 synthesis, because the group's step writes the group's timing views anew
 (``group-views-final``) and the top's synthesis reads them.
+
+On r42 the group signed off again (29 checks). The top's full run passed
+28 checks, DRC, LVS, routing, power (156.4 mW), IR, clocks and electrical
+among them, with setup +0.227 ns, and failed two::
+
+   FAIL  slack        71 of 72 items passed, 1533 s
+           fail hold/capture/fast_1p32V_m40C: -0.030892 ns (at least 0), u_spine3/g_lane[4].wdata[12]$_DFF_P_/Q to u_group3/req_wdata[140]; 17 of 17644 endpoints miss, by 0.2931 ns in all
+   FAIL  record       23 of 24 items passed, 0 s
+           fail wire_length_um: 6.0777e+06, recorded as 6.205e+06 (within 1.24e+05)
+
+The group-pin check, run on the full run's extraction while the make went
+on (``make clock-tree-top`` with an output folder of its own), passed in
+all four sessions: farthest 0.200 ns in func and 0.238 ns in capture at
+slow (G3), 0.106 and 0.137 ns at fast. The hold miss is of r38's class
+(-0.013 ns, Section 6): paths from spine 3's lanes into G3's pins in
+capture at fast. In capture at slow G3's own registers lie 5.639 to
+5.988 ns and the top's registers at its pins 5.554 to 5.830 ns, so G3's
+side is clocked late against the top's, by more than on r44 (5.535 to
+5.884 against 5.652 to 5.809 ns). Round 2's capture session ended with
+hold +0.080 ns on its own view (the ECO's hold margin), and its skew step
+had set G3's clock mux chain on the estimate of the buffers that it
+added, which Section 6 found timed short once routed; the 0.111 ns between
+that view and the extraction is taken to come from there, which was not
+traced net by net. r44, built by the flow that main now holds (the band
+repeaters from placement on), passed hold by +0.068 ns. A stage that
+repairs the last hold misses on the routed database against the
+extraction, and leaves a clean database unchanged, is not yet part of the
+flow.

@@ -60,6 +60,7 @@ r38  spm        ECO, four checks    +0.036    0.00      -0.013     0         0  
 r39  spm        ECO trial, 4 chk.   -0.091    -0.55     -0.148     n/a       0    not recorded               top_clock.rst
 r40  spm        ECO trial, 4 chk.   +0.120    0.00      -0.148     n/a       0    not recorded               top_clock.rst
 r41  spm        ECO, four checks    +0.031    0.00      +0.080     n/a       0    not recorded               top_clock.rst
+r42  spm        full sign-off       +0.227    0.00      -0.031     0         0    1,102,200 (sign-off)       top_clock.rst
 r43  spm        ECO, four checks    +0.195    0.00      +0.063     0         0    not recorded               top_clock.rst
 r44  spm        ECO, four checks    +0.273    0.00      +0.068     0         0    not recorded               band_lanes.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
@@ -134,7 +135,8 @@ on the synthesis of r25, with the 30 um grid straps and the balanced clock
 tree (r29, commit 8d08bfe), and two ECO rounds that keep their routing
 (r30 with the flow of commit 8d08bfe, r31 with that of commit 9f26767). The timing columns of r29 and r30 come from the
 same four checks, and those of r31 from its full run. The layout picture
-``spm_route.png`` and the clock picture ``spm_clock.png`` are r31's.
+``spm_route.png`` was r31's until r44's replaced it, and the clock picture
+``spm_clock.png`` is r31's.
 
 Run r32 is the release build: both levels built from an empty build folder
 in a clean clone of commit 9a137c8 by one ``make signoff`` (15,846 s on 4
@@ -167,14 +169,21 @@ same four checks, their DRC column from the ECO's detailed routing, and
 their overflow is not available since the ECO routes globally only the
 nets that it changes.
 
-r43 is the top of commit b3425f4, which makes the clock plan the default,
+r42 is ``make signoff`` in a clean clone, started from an empty build
+folder on commit b3425f4, stopped in its first ECO round and started again
+in the same folder on commit c6bb5d2; its columns come from the full
+sign-off run (Top-Level Clock Tree at the Group Pins, Section 7). r43 is
+the top of commit b3425f4, which makes the clock plan the default,
 built in a worktree from synthesis on the release group with ``make
 spm-eco``; the project's make did not see the default, so its ECO rounds
 ran without the skew step. r44 starts from r43's global placement with the
 band repeaters (Band Lanes at Global Route) and runs both ECO rounds with
 the skew step. Their timing columns come from sign-off's four checks,
 their overflow from the global route before detailed routing and their DRC
-column from the last ECO round's detailed routing.
+column from the last ECO round's detailed routing. r44 also has a full
+sign-off run (Band Lanes at Global Route, Section 4). The pictures
+``spm_route.png`` and ``spm_clock_plan.png`` show r44 after both ECO
+rounds, written by ``scripts/layout_image.tcl``.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

@@ -408,7 +408,8 @@ the final-netlist simulations were not run on r38 to r41. ``make signoff
 CLOCK_PLAN=1`` from an empty build folder has not been run: a run on
 commit ff6ead0 was started and stopped at the tree stage to free the cores
 for these runs. The picture
-``spm_clock_plan.png`` shows r41's clock network.
+``spm_clock_plan.png`` showed r41's clock network; it now shows r44's
+(Band Lanes at Global Route).
 
 7. The plan as the default (r42, r43)
 =====================================

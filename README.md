@@ -9,10 +9,12 @@ IHP SG13G2 for 115 MHz, as four copies of one hardened bank group
 
 ![Top level after routing](runs/spm_route.png)
 
-The picture shows the routed top level after its timing ECO (run r31): the
-west strip with the reorder buffers, G0 in the north row, the band with the
-scheduler and the reply merge, G1 to G3 in the south row, the hub beside G0
-and the empty notch. `runs/spm_clock.png` shows its clock network alone.
+The picture shows the routed top level after its timing ECO (run r44, the
+flow that main holds): the west strip with the reorder buffers, G0 in the
+north row, the band with the scheduler and the reply merge, G1 to G3 in the
+south row, the hub beside G0 and the empty notch. `runs/spm_clock_plan.png`
+shows r44's clock network alone, and `runs/spm_clock.png` that of r31 with
+the stock balance.
 
 The design is not signed off. The sign-off command passes both levels: the
 bank group says SIGNOFF PASS (run r15, and again in the rebuild of r25),

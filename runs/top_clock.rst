@@ -465,3 +465,14 @@ repeaters from placement on), passed hold by +0.068 ns. A stage that
 repairs the last hold misses on the routed database against the
 extraction, and leaves a clean database unchanged, is not yet part of the
 flow.
+
+The make ended with ``signoff: 24 passed, 2 failed``: the top's full run
+(above) and flat timing, which read the same miss in capture at fast
+(hold -0.065 ns at 39 endpoints, ``u_spine3/g_lane[4].wdata[4]`` into
+G3's ingress; the other seven sessions passed, func and bist at fast with
+hold +0.001 ns, the group's own path). Every other step passed, each with
+its failing input where it has one: the group's sign-off, both power and
+IR runs of the shift workload, the scan targets, the hold-buffer share,
+the group-pin check at both levels, scan enable against the pulse gap,
+joined IR (0.667% in func, 0.403% in shift, against 1.6%) and the
+final-netlist scan shift, BIST and four-state runs.

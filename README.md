@@ -61,7 +61,12 @@ passed in all four sessions (0.205 ns in func, 0.197 ns in capture at
 slow). The sign-off command's full run on r44 passed 29 checks and failed
 only the record (r44's setup slack and wire length differ from the release
 build's), and flat timing, scan enable, hold-buffer share and scan targets
-passed on it. The runs are in `runs/top_clock.rst` and `runs/band_lanes.rst`.
+passed on it. Run r42, `make signoff` with the plan but without the band
+repeaters (commit c6bb5d2, restarted once in its folder), signed the group
+off and passed 24 of its 26 steps; the top's sign-off run and flat timing
+failed on hold in capture at fast into G3's pins (-0.031 ns in sign-off,
+-0.065 ns flat), and one `make signoff` of main's flow has not been run.
+The runs are in `runs/top_clock.rst` and `runs/band_lanes.rst`.
 
 Release 1.0 (tag `v1.0`, commit 9a137c8) was built as run r32 from an
 empty build folder in a clean clone, by one `make signoff`, and gave r31's

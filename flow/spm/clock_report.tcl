@@ -2,7 +2,8 @@
 # clock_report.tcl  Insertion by tap and balance at the group pins
 # ============================================================================
 # Read by the clock tree stage's report on a database with the tree built,
-# with placement parasitics, at the slow corner. A group's pin registers
+# with placement parasitics, at the slow corner, or on the routed top with
+# sign-off's extraction. A group's pin registers
 # lie on its clock pin's arrival plus the group's own insertion
 # (clock_group_insertion: the view's maximum, or in the clock plan the
 # middle of its minimum and maximum).
@@ -15,7 +16,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(CLOCK_REPORT_SDC)
 set_propagated_clock [all_clocks]
-log_cmd estimate_parasitics -placement
+# On a routed database CLOCK_REPORT_SPEF gives the slow corner's extraction
+# (a sign-off run's), read in place of the placement estimate.
+if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+  log_cmd read_spef -corner slow $::env(CLOCK_REPORT_SPEF)
+} else {
+  log_cmd estimate_parasitics -placement
+}
 # CLOCK_REPORT_BALANCE tries the balance step on a built tree first.
 if {[info exists ::env(CLOCK_REPORT_BALANCE)]} {
   source [file join [file dirname [info script]] clock_balance.tcl]

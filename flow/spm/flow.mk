@@ -14,7 +14,7 @@ SPM_TOP_ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                       WORK_HOME=$(SPM_TOP_WORK) \
                       NUM_CORES=8
 
-.PHONY: spm-synth spm-floorplan spm-global-place spm-place spm-cts spm-clock-report spm-route spm-reply-lanes \
+.PHONY: spm-synth spm-floorplan spm-global-place spm-place spm-cts spm-clock-report spm-clock-report-final spm-route spm-reply-lanes \
         spm-finish spm-eco spm-clean
 
 spm-synth:
@@ -40,6 +40,20 @@ spm-clock-report: spm-cts
 	  $(SPM_TOP_ORFS) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_report run
 	sed -n '/^group /,$$p' $(SPM_TOP_WORK)/logs/ihp-sg13g2/spm/base/4_clock_report.log > $(SPM_CLOCK_REPORT)
 	test -s $(SPM_CLOCK_REPORT)
+
+# The same report on the final database with the extraction of the top's
+# sign-off run (SPM_CLOCK_SIGNOFF, by default the full run's folder)
+SPM_CLOCK_REPORT_FINAL := $(SPM_TOP_WORK)/reports/ihp-sg13g2/spm/base/clock_tree_final.rpt
+SPM_FINAL_ODB := $(shell sed -n '/^\[files\]/,/^\[/s/^odb *= *"\(.*\)"/\1/p' $(SPM_TOP_DIR)/signoff/spm.toml)
+SPM_CLOCK_SIGNOFF ?= $(SPM_TOP_DIR)/build/signoff/spm
+
+spm-clock-report-final:
+	test -s $(SPM_CLOCK_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	CLOCK_REPORT_ODB=$(SPM_TOP_DIR)/$(SPM_FINAL_ODB) CLOCK_REPORT_SDC=$(SPM_TOP_DIR)/constraints/spm_func.sdc \
+	  CLOCK_REPORT_SPEF=$(abspath $(SPM_CLOCK_SIGNOFF))/parasitics/slow_1p08V_125C.spef \
+	  $(SPM_TOP_ORFS) RUN_SCRIPT=$(SPM_TOP_DIR)/flow/spm/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report run
+	sed -n '/^group /,$$p' $(SPM_TOP_WORK)/logs/ihp-sg13g2/spm/base/6_clock_report.log > $(SPM_CLOCK_REPORT_FINAL)
+	test -s $(SPM_CLOCK_REPORT_FINAL)
 
 spm-route:
 	$(SPM_TOP_ORFS) route

@@ -7,8 +7,10 @@
 # check's setup and hold items, then the path behind each item of the modes
 # asked for, with long stretches of clock tree and logic cut to their ends.
 # The path is the one in the timer's report whose slack equals the item's
-# figure; an item with no such path, a missing report or an unparsed line
-# stops the script with an error.
+# figure. An item whose endpoint the report does not list (a lockup
+# latch's data pin) gets a line that says so; a path to the endpoint with
+# another slack, a missing report or an unparsed line stops the script
+# with an error.
 #
 #   scripts/path_excerpts.py RUN_FOLDER RUN_NAME [MODE ...] > runs/top_paths.rst
 import json
@@ -126,13 +128,23 @@ def main():
                 if not report.is_file():
                     fail(f"{report} is missing")
                 found = [b for s, b in paths(report) if abs(s - slack) < 5e-4]
-                if not found:
-                    fail(f"{report}: no path with the item's slack {slack}")
                 heading = f"{mode}, {corner_name}, {kind}: {slack:+.3f} ns"
                 print()
                 print(heading)
                 print("-" * len(heading))
                 print()
+                if not found:
+                    # The item's path is not among the report's paths (a
+                    # latch's data pin, which the report leaves out): said so
+                    end = items[key][2].split("/")[0]
+                    if any(end in line for s, b in paths(report) for line in b if line.startswith("Endpoint:")):
+                        fail(f"{report}: a path to {end} without the item's slack {slack}")
+                    worst_slack, worst = min(paths(report), key=lambda p: p[0])
+                    worst_end = next(l for l in worst if l.startswith("Endpoint:")).split(":", 1)[1].strip()
+                    print(f"The timer's report ``{kind}.rpt`` lists no path to the item's endpoint,")
+                    print(f"``{items[key][2]}``, so none is shown. The report's worst path")
+                    print(f"({worst_slack:+.3f} ns) ends at ``{worst_end}``.")
+                    continue
                 print("::")
                 print()
                 for line in shorten(found[0]):

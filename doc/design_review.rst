@@ -223,8 +223,9 @@ following table.
        electrical and clocks checks passing. The plan is now the default;
        on trial run r44 (both ECO rounds with the skew step) the check
        passed in every session (0.205 ns in func, 0.197 ns in capture at
-       slow). The full sign-off run from an empty build folder with the
-       plan had not finished when this was written
+       slow). Run r45, one ``make signoff`` from an empty build folder,
+       passed it in every session (0.205 ns in func, 0.197 ns in capture
+       at slow; Top-Level Clock Tree at the Group Pins, Section 9)
    * - L3
      - The lanes across the band were left to design repair, whose
        repeaters the fences pull off their Steiner routes: at global route
@@ -241,7 +242,8 @@ following table.
        Route).
      - lane check (``make reply-lanes``) at global route on r44: longest
        span 1,777 um, worst slew 2.319 ns, both passing; it fails on r44
-       with the band repeaters taken out
+       with the band repeaters taken out. Run r45, one ``make signoff``
+       from an empty build folder, passed it with the same figures
 
 2. Cases that closed
 ====================

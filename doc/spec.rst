@@ -591,10 +591,12 @@ r41 passed the group-pin check in both modes at both corners (farthest
 0.202 ns in func and 0.214 ns in capture at slow, the top's registers at
 the pins at 3.7 to 3.9 ns), and sign-off's slack, electrical and clocks
 checks passed on it (Top-Level Clock Tree at the Group Pins, Sections 5
-and 6). r41 ran the skew step in round 2 and in one more round; the flow
-now runs it in both rounds, which has not been run from the tree stage.
-The plan stays off by default until the top's full sign-off run from an
-empty build folder passes with it.
+and 6). The flow runs the skew step in both ECO rounds. Run r45, one
+``make signoff`` from an empty build folder with the plan as the default,
+passed the check in all four sessions: farthest 0.205 ns in func and 0.197
+ns in capture at slow, 0.098 and 0.137 ns at fast, with the top's registers
+at the pins at 3.60 to 3.80 ns in func at slow (Top-Level Clock Tree at
+the Group Pins, Section 9).
 
 The reply path is launched in a group and captured in the west strip, and
 the two clock paths part at the core clock mux, about 1.4 ns into the

@@ -166,5 +166,7 @@ Clock Tree at the Group Pins, Section 7).
 - The lane check reads func at the slow corner only.
 - The spans are Manhattan distances between pins, not routed lengths.
 - r44 is a trial: its placement starts from r43's global placement in a
-  worktree, and it has not been built by one ``make signoff`` from an empty
-  build folder.
+  worktree. r45, one ``make signoff`` from an empty build folder on commit
+  276a348, built the same top (the same databases up to detailed routing)
+  and its lane check passed with the same figures (Top-Level Clock Tree at
+  the Group Pins, Section 9).

@@ -63,6 +63,8 @@ r41  spm        ECO, four checks    +0.031    0.00      +0.080     n/a       0  
 r42  spm        full sign-off       +0.227    0.00      -0.031     0         0    1,102,200 (sign-off)       top_clock.rst
 r43  spm        ECO, four checks    +0.195    0.00      +0.063     0         0    not recorded               top_clock.rst
 r44  spm        ECO, four checks    +0.273    0.00      +0.068     0         0    not recorded               band_lanes.rst
+r45  both       make signoff, full  +0.273    0.00      +0.068     0         0    1,104,908 (sign-off)       top_clock.rst
+r46  spm        ECO trial, 4 chk.   +0.227    0.00      +0.080     n/a       0    not recorded               top_clock.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -183,7 +185,20 @@ their overflow from the global route before detailed routing and their DRC
 column from the last ECO round's detailed routing. r44 also has a full
 sign-off run (Band Lanes at Global Route, Section 4). The pictures
 ``spm_route.png`` and ``spm_clock_plan.png`` show r44 after both ECO
-rounds, written by ``scripts/layout_image.tcl``.
+rounds, written by ``scripts/layout_image.tcl``, and equally r45.
+
+r45 is ``make signoff`` from an empty build folder in a clean clone of
+commit 276a348 (4 threads for the group, 8 for the top's flow, 4 jobs for
+each full sign-off run), which ended with ``signoff: 28 passed, 0 failed`` after 4 h 48 min
+(Top-Level Clock Tree at the Group Pins, Section 9). Its row gives the
+top's figures from its full sign-off run, the area column sign-off's cell
+area. Its databases repeat r44's, and the pictures ``spm_route.png`` and
+``spm_clock_plan.png`` written from its final database equal r44's byte
+for byte. r46 is a third ECO round, hold alone, on r42's routed database,
+made with the flow of commit 8809aba, which main does not hold; its timing
+columns come from sign-off's four checks and its DRC column from the
+round's detailed routing (Top-Level Clock Tree at the Group Pins, Section
+8).
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

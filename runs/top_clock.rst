@@ -101,7 +101,7 @@ group-pin skew check. Against r31, with the flow's default clock tree:
 ===============================================  ===========  ===============
 Item                                             r31          r36
 ===============================================  ===========  ===============
-group pins, func slow, farthest from the mean     G0 0.385     G0 0.289 (pass)
+group pins, func slow, farthest from the mean    G0 0.385     G0 0.289 (pass)
                                                  G1 0.453     G1 0.354
                                                  G2 0.794     G2 0.433
                                                  G3 1.398     G3 0.362
@@ -476,3 +476,100 @@ IR runs of the shift workload, the scan targets, the hold-buffer share,
 the group-pin check at both levels, scan enable against the pulse gap,
 joined IR (0.667% in func, 0.403% in shift, against 1.6%) and the
 final-netlist scan shift, BIST and four-state runs.
+
+8. A hold round on r42's routed top (r46)
+=========================================
+
+r42's miss, hold in capture at fast into G3's pins, is read by round 2's
+own timer at +0.080 ns (its hold margin) and by sign-off's extraction at
+-0.031 ns. r46 tries a third ECO round on r42's routed database that
+repairs hold alone: the same four sessions as the other rounds (func,
+capture, shift, and a last one in func that routes the nets that the
+round changed), each with only the hold step and the rounds' settings
+(hold margin 0.08 ns), on round 2's extraction. It was made with the flow
+of commit 8809aba, whose only change is that round (target
+``eco3/6_final.gds``, the sign-off configuration reading its database),
+in a worktree whose build folder points at r42's. Main's flow does not
+hold that round; in ``flow/spm/flow.mk`` it is one more target after round
+2's, with ``spm-eco`` and the sign-off configuration's ``odb`` and ``gds``
+moved to ``eco3``::
+
+   $(SPM_TOP_RESULTS_ROOT)/eco3/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds $(SPM_ECO_DEPS)
+   	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco2,eco3,hold,$(SPM_ECO_SETTINGS),,hold)
+
+Round 3's timer read the extraction as sign-off does: hold -0.031 ns in
+capture at fast before its capture session, the same path. The func and
+shift sessions found no path under the margin and changed nothing; the
+capture session put 104 hold buffers on the 104 endpoints under the margin
+and ended at +0.080 ns; the last session routed the 208 nets that the
+round changed, with no router violation and no antenna violation. The
+round took about 20 minutes. The figures:
+
+=============================================  ===============  ===============
+Check                                          r42 (round 2)    r46 (round 3)
+=============================================  ===============  ===============
+sign-off, setup, worst over modes at slow      +0.227 ns        +0.227 ns
+sign-off, hold, capture at fast                -0.031 ns        +0.080 ns
+sign-off, hold, worst over modes at fast       -0.031 ns        +0.080 ns
+flat timing, hold, capture at fast             -0.065 ns        +0.034 ns
+flat timing, sessions passed                   7 of 8           8 of 8
+group-pin check, sessions passed               4 of 4           4 of 4
+group-pin check, farthest in capture at slow   0.238 ns (G3)    0.238 ns (G3)
+=============================================  ===============  ===============
+
+Sign-off's parasitics, slack, electrical and clocks checks passed on r46
+(``signoff run signoff/spm.toml --only parasitics,slack,electrical,clocks``
+with an output folder of its own); its other checks, the hold-buffer share,
+joined IR and the final-netlist simulations were not run on it. The round
+repairs the class of r42's miss where it arises, after round 2's last
+edits are routed and extracted, and a session that finds no hold path
+under the margin changes no cell, as its func and shift sessions showed. It is not in main's flow: the flow that main holds
+was taken to one ``make signoff`` as it stands (Section 9).
+
+The round's shift session also printed setup -1.006 ns (round 2's: -0.770
+ns) for ``u_group3/rsp_valid[0]`` into the reorder buffer, a path that
+sign-off's shift mode times at +0.289 ns. In the session's view the
+capturing ``shift_clk0`` path carries fast-corner delays at slow (the
+``test_clk`` input 0.039 ns against sign-off's 0.086 ns). The session
+repairs hold alone, so this setup figure drives nothing; its cause in the
+timer's set-up of corners was not traced.
+
+9. One make signoff (r45)
+=========================
+
+r45 is ``make signoff`` from an empty build folder in a clean clone of
+commit 276a348, whose flow holds the clock plan as the default, the skew
+step in both ECO rounds and the band repeaters. It ended with
+``signoff: 28 passed, 0 failed`` after 4 h 48 min. The group's databases had the same
+checksums as the group of r42, and the top's databases from global placement to
+the tree stage, and after detailed routing, the same as those of r43 and
+r44 (``3_5_place_dp`` 040dbcd9, ``4_1_cts`` f27d3cfa, the routed and
+filled ``6_1_fill`` 5b826d36); the global route's database differs in its
+checksum, while its log, every figure in it, equals r44's. Both ECO
+rounds read the same figures as r44's (round 2's capture session: hold
+-0.148 ns before, +0.080 ns after on its own view), and the layout and
+clock pictures written from r45's final database equal r44's byte for
+byte. r45 therefore repeats r44, built in one command on one commit.
+
+The group-pin check passed in all four sessions::
+
+   PASS func/slow pins u_group3 core_clk 644 group registers from 3.501 to 3.849 ns, 383 top registers from 3.639 to 3.796 ns; farthest 0.205 ns from their mean, at most 0.300
+   PASS capture/slow pins u_group3 test_clk 644 group registers from 5.535 to 5.884 ns, 383 top registers from 5.652 to 5.809 ns; farthest 0.197 ns from their mean, at most 0.300
+   clock_tree: 4 sessions passed, 0 failed
+
+=============================================  ===============  ===============
+Figure                                         r32 (release)    r45
+=============================================  ===============  ===============
+farthest from the mean, func at slow           1.398 ns (G3)    0.205 ns (G3)
+farthest from the mean, capture at slow        1.556 ns (G3)    0.197 ns (G3)
+farthest from the mean, func at fast           0.664 ns (G3)    0.098 ns (G0)
+farthest from the mean, capture at fast        0.709 ns (G3)    0.137 ns (G2)
+top registers at the pins, func at slow        4.1 to 5.7 ns    3.60 to 3.80 ns
+sign-off setup, worst over modes at slow       +0.089 ns        +0.273 ns
+sign-off hold, worst over modes at fast        +0.051 ns        +0.068 ns
+sign-off clock slew                            142.3 ps         57.8 ps
+=============================================  ===============  ===============
+
+The clock tree's insertion by tap, routed and at the tree stage, and each
+mode's worst paths are in Top-Level Report Excerpts. The hold round of
+Section 8 is not in the flow of r45.

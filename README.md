@@ -20,9 +20,12 @@ network alone, and `runs/spm_clock.png` that of r31 with the stock balance.
 The design is signed off at both levels. Run r45 is one `make signoff`,
 started from an empty build folder in a clean clone of commit 276a348: it
 ended with `signoff: 28 passed, 0 failed` after 4 h 48 min. The sign-off command
-says SIGNOFF PASS for `spm_group` (29 passed) and for `spm` (30 passed;
-the lock, frozen, rebuilt and faults checks are not applicable in a clone
-without the lock), and every own check of the project passed: flat timing
+says SIGNOFF PASS for `spm_group` (29 passed) and for `spm` (30 passed).
+The lock was not applicable in the clone, which has no lock beside it;
+run afterwards on r45's build with the lock in place, the lock check
+passed at both levels. The frozen, rebuilt and faults checks are not
+applicable, since the configurations list no frozen view, rebuilt view or
+fault. Every own check of the project passed: flat timing
 in all eight sessions, the group-pin clock check in all four, the
 hold-buffer share, scan enable against the pulse gap, joined IR for both
 workloads, the floorplan and scan targets, the band lanes at global route
@@ -66,9 +69,10 @@ figure and the run behind it. The runs are described in `runs/runs.rst`.
 Every figure of the table comes from run r45, one `make signoff` from an
 empty build folder in a clean clone of commit 276a348 (RTL of commit
 e4ea52b): the group's and the top's full runs of the sign-off command
-(SIGNOFF PASS spm_group: 29 passed; SIGNOFF PASS spm: 30 passed; the lock,
-frozen, rebuilt, levels and faults checks not applicable in a clone
-without the lock), the shift-workload power runs and the project's own
+(SIGNOFF PASS spm_group: 29 passed; SIGNOFF PASS spm: 30 passed; lock
+not applicable in the clone and passed when run on the build afterwards;
+frozen, rebuilt and faults, and the group's levels, not applicable by
+configuration), the shift-workload power runs and the project's own
 checks, all made by that command.
 
 | Target | Limit | Measured | Run |

@@ -392,8 +392,10 @@ low, and ``scan_out`` is low unless ``test_scan_en`` is also high.
 The March C- BIST runs on all eight macros at once and is controlled over
 APB. The registers and the run are specified in the Dolorest-SPM Interface
 Specification, sections 5 and 6. A run destroys the memory contents, since
-every word reads zero after it, and holds ``stall`` high for about 5,200
-core cycles (45 us at 115 MHz), so the array must be idle or able to wait.
+every word reads zero after it, and holds ``stall`` high for 5,140 core
+cycles (44.7 us at 115 MHz) in a run that starts with no request waiting,
+and longer by the cycles that the banks take to serve the requests that are
+waiting, so the array must be idle or able to wait.
 The accesses of a run are listed in the following table.
 
 ======  ========================  =========  ========  ===================================================

@@ -53,7 +53,7 @@ The register port follows AMBA APB with wait states and error response
 =====================  =====  ======  ==============================================
 Port                   Dir    Width   Function
 =====================  =====  ======  ==============================================
-``pclk``               in     1       APB clock, 40 MHz
+``pclk``               in     1       APB clock, at most 40 MHz
 ``presetn``            in     1       APB reset, active low, asynchronous assert
 ``apb_sel``            in     1       PSEL
 ``apb_enable``         in     1       PENABLE
@@ -154,7 +154,7 @@ same cycle does not wait, and the request accepted in cycle *n-1* is not
 counted for cycle *n*.
 
 Usable conflict slack is therefore ``QUEUE_DEPTH - 2`` requests per port and
-bank, and five service cycles per request.
+bank, and five cycles of slack after the first service cycle.
 
 3.5 Conflicts and ordering
 --------------------------
@@ -167,10 +167,11 @@ Case                                             Outcome
 ===============================================  ==================================================
 several ports, one bank, same array cycle        all are served, in round-robin order (3.3);
                                                  stalls follow the rule of 3.4
-read and write, one address, same array cycle,   the order is free: the read returns either the
-different ports                                  old word or the written word
-two writes, one address, same array cycle,       the order is free: the word afterwards is one of
-different ports                                  the two written words
+read and write, one address, same array cycle,   served in the round-robin order of 3.3: the read
+different ports                                  returns the old word if it is served first, else
+                                                 the written word
+two writes, one address, same array cycle,       served in the round-robin order of 3.3: the word
+different ports                                  afterwards is the one written last
 read then write, one address, later array cycle  the read returns the old word
 write then read, one address, later array cycle  the read returns the written word
 any two requests of one port to one bank         served in issue order
@@ -204,8 +205,9 @@ Event                     Effect
 ``rst_n`` low             ``stall`` is high, ``ls<p>_rdata`` are zero, every request
                           in flight is dropped, the counters are cleared, a BIST run
                           is aborted and its result cleared. The APB domain goes on.
-                          A write accepted within 10 cycles before the reset may or
-                          may not have reached its macro.
+                          A write accepted within the last 10 array cycles before
+                          the reset may or may not have reached its macro, and every
+                          earlier write has.
 ``rst_n`` released        ``stall`` falls at the second rising ``clk`` edge after
                           the first edge that samples ``rst_n`` high. That first
                           cycle with ``stall`` low is array cycle 0 and accepts a
@@ -213,7 +215,7 @@ Event                     Effect
 ``presetn`` low           ``apb_ready`` is low and no APB transfer completes.
                           ``CONTROL`` is cleared. Core traffic goes on unchanged, and
                           a BIST run in progress completes.
-``presetn`` released      the first transfer may start in the third ``pclk`` cycle
+``presetn`` released      the first transfer may start in the fourth ``pclk`` cycle
                           after ``presetn`` rises.
 ========================  ==========================================================
 
@@ -243,9 +245,15 @@ run. The run proceeds as follows.
 Reads that were served before the run wait in the reorder buffers and are
 released on time in array cycles after it, with their data as served. After a
 run every word of every macro reads zero. ``BIST_RESULT`` holds one fail flag
-per macro, and ``STATUS.BIST_DONE`` is set. A run takes about 5,200 core
-cycles. A rising edge of ``BIST_RUN`` during a run is ignored, and a ``BIST_RUN``
-left high across a core reset starts no run. ``BIST_RESULT`` and
+per macro, and ``STATUS.BIST_DONE`` is set. ``stall`` is high for 5,140 core
+cycles in a run that starts with no request waiting, and longer by the
+cycles that the banks take to serve the requests that are waiting. A rising
+edge of ``BIST_RUN`` during a run is ignored. A ``BIST_RUN`` that is high when
+``stall`` falls after a core reset starts no run, whether it was set before
+or during the reset. A rise of ``BIST_RUN`` that reaches the core domain
+within three core cycles before ``stall`` falls at the end of a run, or a
+``BIST_RUN`` that ``presetn`` clears before it reaches the core domain, may or
+may not start a run. ``BIST_RESULT`` and
 ``STATUS.BIST_FAIL`` keep the result of the last completed run while a new
 run is in progress. The APB accesses of a run are listed in the Dolorest-SPM
 Integration Notes, section 9.
@@ -259,7 +267,8 @@ Integration Notes, section 9.
 Registers are 32 bits wide at word addresses. A transfer to an APB-domain
 register completes in its access phase with no wait state. A transfer to a
 core-domain register (the counters and ``BIST_RESULT``) crosses to the core
-clock and back with a four-phase handshake, and completes with wait states.
+clock and back with a four-phase handshake, and completes with four or five
+wait states.
 A transfer to a core-domain register while the core domain is in reset
 completes with ``apb_slverr`` high and ``apb_rdata`` zero. A write to a
 read-only register or any access to an unmapped address completes at once
@@ -290,15 +299,19 @@ Offset    Name              Access  Domain  Function
 high, so it reads 1 after a core reset (the cycle before ``stall`` falls). ``CONFLICT<b>`` counts every core cycle in which bank *b* still has a
 waiting request after that cycle's service decision. The counters are 32
 bits, wrap at 2^32, are cleared by a core reset, and are held at zero while
-``CONTROL.CLEAR`` is set. A read returns a value that the counter held within
-the last few cycles before the read completed.
+``CONTROL.CLEAR`` is set. A read returns the value that the counter held in a
+core cycle of the transfer's access phase.
 
 6.3 STATUS
 ----------
 
 The bits of ``STATUS`` are listed in the following table. Each is
-synchronized into the APB domain and lags the core by up to three ``pclk``
-cycles.
+synchronized into the APB domain and lags its change in the core by up to
+three ``pclk`` cycles. ``CORE_READY`` rises at the ``clk`` edge at which
+``stall`` falls after a core reset. ``BIST_BUSY`` rises one core cycle before
+``stall`` rises for a run. At the end of a run, ``BIST_DONE`` and
+``BIST_FAIL`` change two core cycles before ``stall`` falls, and ``BIST_BUSY``
+falls one core cycle before it.
 
 =====  ==============  ==========================================================
 Bit    Name            Function

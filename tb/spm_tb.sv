@@ -980,7 +980,8 @@ module spm_tb;
     repeat (4) @(negedge pclk);
     set_apb_reset(0);
 
-    // The first transfer starts in the third pclk cycle after the release
+    // CONTROL, in the APB domain, already reads in the third pclk cycle
+    // after the release
     @(negedge pclk);
     @(negedge pclk);
     apb_transfer(0, CONTROL, 0, rdata, slverr, waits, done);

@@ -98,8 +98,7 @@ foreach {clock budget} [list apb_clk 11.0 test_clk [expr {11.0 / 25.0 * $test_pe
 # Test and scan ports
 # ----------------------------------------------------------------------------
 # Every chain starts in group 3 on phase 3 and ends in the top's own segment
-# on phase 0. The tester drives test_mode and test_scan_en like any other
-# input on test_clk.
+# on phase 0.
 set first_phase [at_mean_arrival shift_clk3]
 set last_phase  [at_mean_arrival shift_clk0]
 set test        [at_mean_arrival test_clk]
@@ -108,8 +107,23 @@ set_input_delay  {*}$first_phase -max 18.0 [get_ports scan_in*]
 set_input_delay  {*}$first_phase -min 0.0  [get_ports scan_in*]
 set_output_delay {*}$last_phase  -max 18.0 [get_ports scan_out*]
 set_output_delay {*}$last_phase  -min 0.0  [get_ports scan_out*]
-set_input_delay  {*}$test -max 3.0 [get_ports {test_mode test_scan_en}]
-set_input_delay  {*}$test -min 0.0 [get_ports {test_mode test_scan_en}]
+
+# test_mode changes only on entering and leaving test operation. The phase
+# enables were loaded with it low, so no pulse is due at the edge after it
+# rises, and the flip-flops' contents are lost when it falls: it keeps the
+# budget of the other inputs on test_clk.
+set_input_delay  {*}$test -max 3.0 [get_ports test_mode]
+set_input_delay  {*}$test -min 0.0 [get_ports test_mode]
+
+# test_scan_en changes at a falling edge of test_clk, at most 2.0 ns after
+# it at the pins (Integration Notes, Section 6). The test clock generator's
+# phase gates and flip-flops must see the change before the next rising
+# edge, half a cycle later, so the pin is timed from the falling edge at the
+# pins, with no multicycle. Every other scan enable then gets the same half
+# cycle here, which is tighter than the four cycles that the pulse gap gives
+# it.
+set_input_delay  -clock test_clk -clock_fall -max 2.0 [get_ports test_scan_en]
+set_input_delay  -clock test_clk -clock_fall -min 0.0 [get_ports test_scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -106,14 +106,16 @@ flat-timing-fails:
 # Scan enable
 # ----------------------------------------------------------------------------
 # The change of test_scan_en, which every mode holds constant, against the
-# four-cycle pulse gap, at slow and fast
+# test clock generator's half cycle and the four-cycle pulse gap, at slow
+# and fast
 scan-enable-timing:
 	$(call sta_sessions,$(CHECKS)/scan_enable,$(TOP_FLAT_ENV),scan_enable,scripts/scan_enable_timing.tcl)
 
 scan-enable-timing-group:
 	$(call sta_sessions,$(CHECKS)/scan_enable_group,$(GROUP_FLAT_ENV),scan_enable,scripts/scan_enable_timing.tcl)
 
-# A generator without the gap: the enable gets one cycle
+# A generator without the gap, where the enable gets one cycle, and a
+# tester that changes the pin 2 ns after the next rising edge of test_clk
 scan-enable-timing-fails:
 	@mkdir -p $(CHECKS)/bad
 	@env $(GROUP_FLAT_ENV) SCAN_ENABLE_CYCLES=1 PROJECT_ROOT=$(CURDIR) FLAT_CORNER=slow \
@@ -122,6 +124,13 @@ scan-enable-timing-fails:
 	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/scan_enable.log; \
 	  test $$status -ne 0 && grep -q '^FAIL scan_enable/slow setup' $(CHECKS)/bad/scan_enable.log && \
 	  echo "scan enable timing failed on the one-cycle gap as it must"
+	@env $(TOP_FLAT_ENV) SCAN_ENABLE_INPUT_NS=7.0 PROJECT_ROOT=$(CURDIR) FLAT_CORNER=slow \
+	  FLAT_OUT=$(CHECKS)/bad/scan_enable_late \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_enable_timing.tcl > $(CHECKS)/bad/scan_enable_late.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/scan_enable_late.log; \
+	  test $$status -ne 0 && grep -q '^FAIL scan_enable/slow generator_setup' $(CHECKS)/bad/scan_enable_late.log && \
+	  grep -q '^PASS scan_enable/slow setup' $(CHECKS)/bad/scan_enable_late.log && \
+	  echo "scan enable timing failed on the late change at the generator as it must"
 
 # ----------------------------------------------------------------------------
 # Joined IR drop

@@ -45,6 +45,7 @@ GROUP_VIEWS_DIR := $(GROUP_WORK)/views
 
 group-views: group-place
 	mkdir -p $(GROUP_VIEWS_DIR)
+	rm -f $(GROUP_VIEWS_FINAL)
 	for corner in slow fast typ; do \
 	  $(GROUP_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(GROUP_RESULTS)/spm_group_$$corner.lib $(GROUP_VIEWS_DIR)/spm_group_$$corner.lib || exit 1; \
@@ -71,8 +72,14 @@ $(GROUP_ECO_RESULTS)/6_final.gds: $(GROUP_RESULTS)/6_final.odb flow/spm_group/ec
 
 # One corner a session, from the ECO's final database. The top reads the
 # views while they are rewritten, so each file is copied beside its place
-# and then moved over it.
-group-views-final: $(GROUP_ECO_RESULTS)/6_final.gds
+# and then moved over it. The stamp keeps the views of a build folder as
+# they are until the layout or the views' inputs change, since every stage
+# of the top reads them.
+GROUP_VIEWS_FINAL := $(GROUP_VIEWS_DIR)/final.stamp
+
+group-views-final: $(GROUP_VIEWS_FINAL)
+
+$(GROUP_VIEWS_FINAL): $(GROUP_ECO_RESULTS)/6_final.gds flow/spm_group/views.tcl constraints/spm_group_views.sdc
 	for corner in slow fast typ; do \
 	  $(GROUP_ECO_ORFS) CORNERS=$$corner RUN_SCRIPT=$(abspath flow/spm_group/views.tcl) \
 	    RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
@@ -84,6 +91,7 @@ group-views-final: $(GROUP_ECO_RESULTS)/6_final.gds
 	done
 	cp $(GROUP_ECO_RESULTS)/spm_group.lef $(GROUP_LEF).new
 	mv -f $(GROUP_LEF).new $(GROUP_LEF)
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -265,3 +265,13 @@ reply-lanes-fails:
 	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/lanes.log; \
 	  test $$status -ne 0 && grep -q '^FAIL repeater pitch' $(CHECKS)/bad/lanes.log && \
 	  echo "lane check failed on the top without its band repeaters as it must"
+
+# ----------------------------------------------------------------------------
+# Hand-off figures
+# ----------------------------------------------------------------------------
+# Figures of the Integration Notes and the Scan Description, read from the
+# build's final databases, sign-off runs and check logs (outside make signoff)
+.PHONY: handoff-figures
+handoff-figures:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/handoff_figures.py $(BUILD) | tee $(CHECKS)/handoff_figures.txt; exit $${PIPESTATUS[0]}

@@ -89,6 +89,11 @@ foreach group $groups {
       }
       dict set lanes $name [list $side $net $port]
       foreach other [net_pins $net] {
+        # A port ends the lane. For a port, get_cells returns every instance
+        # on its net.
+        if {[$other is_top_level_port]} {
+          continue
+        }
         set cell [get_cells -of_objects $other]
         if {[get_property $cell ref_name] eq "spm_group" || ![is_repeater $cell]} {
           continue

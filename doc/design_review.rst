@@ -144,11 +144,16 @@ following table.
        that change because the signal is constant in each mode.
      - serious
      - The test clock generator passes no pulse for four ``test_clk`` cycles
-       after each change of ``test_scan_en``.
+       after each change of ``test_scan_en``. The generator itself must see
+       the change within half a cycle, and takes it on its own branch of
+       the pin.
      - assertions ``a_scan_enable_gap0`` to ``a_scan_enable_gap3`` of the
        generator in the bench run ``shift`` (a generator with a two-cycle
        gap fails them); the partition's flow constraints time
-       ``test_scan_en`` over four cycles; a sign-off mode check is planned
+       ``test_scan_en`` over four cycles; ``make scan-enable-timing`` times
+       the change flat from a falling edge of ``test_clk``, with half a
+       cycle to the generator's gate enables and flip-flops and four cycles
+       to every other scan enable (Design Specification, section 5.4)
    * - S2
      - Supply current from the north and south taps had to flow along the
        groups' own TopMetal1 straps to reach the rest of the block, and

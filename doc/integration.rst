@@ -18,22 +18,11 @@ ports, registers and ordering rules are stated in the Dolorest-SPM
 Interface Specification, and its structure in the Dolorest-SPM Design
 Specification.
 
-The supply figures and clock arrivals in these notes are read from the
-signed-off top level of run r31 (the top rebuilt from its floorplan, after
-two ECO rounds), and the other figures from run r27, whose outline, pins,
-floorplan and RTL r31 keeps. The wire lengths (Section 9) of r27 are to be
-read again on the release build. The partition layout is that of the r25
-rebuild throughout. Sign-off of r31 passes every check of the
-sign-off command. One check of the project stays open, inside the block,
-as the following table gives.
-
-=====================================  ===============================  ==========================================
-Open item                              Figure (r31)                     Place
-=====================================  ===============================  ==========================================
-top registers at the group pins,       1.398 ns in func, 1.556 ns in    spine lanes behind clock repeaters (G2,
-within 0.3 ns of the mean of both      capture, at slow                 G3), test clock in capture
-sides
-=====================================  ===============================  ==========================================
+The figures in these notes are read from run r49: its final databases of
+both levels, its sign-off runs and the project's checks on them. The
+sign-off command says SIGNOFF PASS for ``spm`` and for ``spm_group``, and
+every check of the project passes, so no item is open. Section 11 lists
+the models that some figures rest on.
 
 2. Outline
 ==========
@@ -167,7 +156,7 @@ Pin                 Position             Pin                 Position
 ---------------
 
 ``VDD`` and ``VSS`` are carried by the block's TopMetal2 straps, which run
-north to south, 30 um wide (10 um up to run r27). Each rail has 36 straps at a pitch of 100 um,
+north to south, 30 um wide. Each rail has 36 straps at a pitch of 100 um,
 and the two rails alternate every 50 um. The strap centres are at
 x = 61.52 + 100 *n* um for ``VSS`` and x = 111.52 + 100 *n* um for ``VDD``,
 *n* = 0 to 35. The straps west of x = 1792.32 (18 of ``VSS``, 17 of
@@ -205,8 +194,8 @@ VSS     south   x 3161.52           0                   G3
 =====================
 
 The block runs from one supply, 1.2 V nominal, with no power domain or
-switch. At the typical corner it draws 154.9 mW with the random-traffic
-workload (129 mA per rail) and 107.0 mW with random scan shift (run r31).
+switch. At the typical corner it draws 156.5 mW with the random-traffic
+workload (130 mA per rail) and 107.3 mW with random scan shift (run r49).
 
 The specification limits the static drop of each rail to 2% at 1.25 times
 the power of the heavier workload, which is 1.6% at the measured power. It
@@ -217,12 +206,12 @@ following table.
 ==============================================  =================  =================
 Figure                                          Random traffic     Random shift
 ==============================================  =================  =================
-block power, typical corner (r31)               154.9 mW           107.0 mW
-top-level drop from the six taps (r31)          0.608%             0.318%
-group drop, worse rail (r25 group)              0.093% (VSS)       0.059% (VSS)
-joined drop, sum of the two                     0.701%             0.378%
+block power, typical corner                     156.5 mW           107.3 mW
+top-level drop from the six taps                0.577% (VSS)       0.327% (VDD)
+group drop, worse rail                          0.093% (VSS)       0.059% (VSS)
+joined drop, sum of the two                     0.670%             0.386%
 limit at the measured power                     1.6%               1.6%
-left of the limit                               0.899% (10.8 mV)   1.222% (14.7 mV)
+left of the limit                               0.930% (11.2 mV)   1.214% (14.6 mV)
 ==============================================  =================  =================
 
 The share that is left is the room for the chip grid in front of the taps,
@@ -266,27 +255,28 @@ never do while it is high. In ``shift`` the test clock generator divides
 section 7).
 
 The port budgets of Section 6 are set against the mean arrival of each
-clock at the block's registers. The mean arrivals of run r31 are listed in
+clock at the block's registers. The mean arrivals of run r49 are listed in
 the following table. A chip that clocks its own registers on these
 interfaces with the same insertion delay meets the budgets as written.
 
 ====================  ==========  ==========  ==========  ==========
 Clock                 Mode        Slow        Typical     Fast
 ====================  ==========  ==========  ==========  ==========
-``core_clk``          ``func``    4.380 ns    2.817 ns    1.948 ns
-``apb_clk``           ``func``    4.024 ns    2.484 ns    1.656 ns
-``test_clk``          ``func``    0.630 ns    0.413 ns    0.289 ns
-``test_clk``          capture     5.917 ns    3.764 ns    2.576 ns
-``shift_clk0``        ``shift``   5.924 ns    3.768 ns    2.579 ns
-``shift_clk1``        ``shift``   5.295 ns    3.346 ns    2.236 ns
-``shift_clk2``        ``shift``   5.979 ns    3.781 ns    2.527 ns
-``shift_clk3``        ``shift``   5.921 ns    3.827 ns    2.610 ns
+``core_clk``          ``func``    3.780 ns    2.447 ns    1.694 ns
+``apb_clk``           ``func``    3.622 ns    2.233 ns    1.484 ns
+``test_clk``          ``func``    0.641 ns    0.418 ns    0.291 ns
+``test_clk``          capture     5.880 ns    3.740 ns    2.561 ns
+``shift_clk0``        ``shift``   5.886 ns    3.744 ns    2.564 ns
+``shift_clk1``        ``shift``   5.759 ns    3.634 ns    2.419 ns
+``shift_clk2``        ``shift``   5.786 ns    3.644 ns    2.427 ns
+``shift_clk3``        ``shift``   5.814 ns    3.746 ns    2.546 ns
 ====================  ==========  ==========  ==========  ==========
 
 The registers at the ports lie close to these means. At the slow corner the
-farthest port register is 0.258 ns from the mean of ``core_clk`` (921
-registers), 0.003 ns from that of ``apb_clk`` (41) and 0.421 ns from that
-of ``test_clk`` in capture (962), against a sign-off bar of 0.5 ns.
+farthest port register is 0.228 ns from the mean of ``core_clk`` (921
+registers), 0.007 ns from that of ``apb_clk`` (41) and 0.385 ns from that
+of ``test_clk`` in capture (962), against a sign-off bar of 0.5 ns (0.75 ns
+for ``apb_clk``).
 
 6. Port timing
 ==============
@@ -316,6 +306,9 @@ load/store ports, ``stall``, APB ports             ``shift``             ``shift
                                                                                           ``func``
 ``scan_in``                                        ``shift``             ``shift_clk3``   18.0 ns in
 ``scan_out``                                       ``shift``             ``shift_clk0``   18.0 ns out
+``test_scan_en``                                   its changes (Section  ``test_clk``,    2.0 ns in
+                                                   8)                    falling edge at
+                                                                         the pins
 =================================================  ====================  ===============  ==========
 
 In capture the APB ports keep the share of the period that 11 ns is of the
@@ -324,7 +317,10 @@ Every output is timed with a load of 10 fF, and ``stall``, which fans out
 across the array, with 20 fF. A heavier load or a weaker driver must be
 timed again by the chip.
 
-``test_mode`` and ``test_scan_en`` are constant in every mode, and their
+``test_scan_en`` changes only at a falling edge of ``test_clk``, and its
+budget counts from that edge at the block's pins rather than from a mean
+arrival, since the test clock generator must see the change before the next
+rising edge, 5 ns later. ``test_mode`` is constant in every mode, and its
 changes follow Section 8. ``rst_n`` and ``presetn`` are asynchronous, and
 their assertion must reach the block's pins free of glitches. Inside, each
 is timed to its first flip-flops within one ``core_clk`` period
@@ -374,8 +370,9 @@ Pin                 Requirement
                     the test clock generator has no reset
 ``test_mode``       high for the whole test; changes only at a falling edge of
                     ``test_clk``
-``test_scan_en``    changes only at a falling edge of ``test_clk``, as the
-                    sequence of the scan description orders
+``test_scan_en``    changes only at a falling edge of ``test_clk``, at most
+                    2.0 ns after it at the pins (Section 6), as the sequence
+                    of the scan description orders
 ``scan_in[5:0]``    one tester channel each, applied against phase 3
 ``scan_out[5:0]``   one tester channel each, strobed against phase 0
 ``clk``, ``pclk``   held low while ``test_mode`` is high
@@ -413,7 +410,7 @@ Step    Access                    Address    Data      Condition
 
 ``STATUS`` bit 3 (``BIST_FAIL``) is the OR of the result. A read of
 ``BIST_RESULT`` completes with ``apb_slverr`` while the core is in reset.
-On the final netlists of run r27 this sequence saw ``BIST_DONE`` 5,166 core
+On the final netlists of run r49 this sequence saw ``BIST_DONE`` 5,166 core
 cycles after the write of step 3, read ``BIST_RESULT`` as 0x00 and then
 read all 4,096 words as zero.
 
@@ -421,19 +418,19 @@ read all 4,096 words as zero.
 =========================
 
 The block uses every routing layer of the kit, as the following table
-lists. The wire lengths are those of the top level's own nets in run r27.
+lists. The wire lengths are those of the top level's own nets in run r49.
 
 ===========  ==========  ===============  ==========================================================
 Layer        Kit         Top-level wire   Use in the block
              direction
 ===========  ==========  ===============  ==========================================================
 Metal1       horizontal  0                cell pins and supply rails
-Metal2       vertical    1,213,799 um     signals
-Metal3       horizontal  2,254,554 um     signals, pins on the west edge and the notch's west face
-Metal4       vertical    1,154,732 um     signals, pins on the south edge and the notch's south
+Metal2       vertical    1,224,541 um     signals
+Metal3       horizontal  2,308,859 um     signals, pins on the west edge and the notch's west face
+Metal4       vertical    1,068,475 um     signals, pins on the south edge and the notch's south
                                           face, group pins, SRAM supply pins
-Metal5       horizontal  1,616,269 um     signals (the band's buses), group grid straps
-TopMetal1    vertical    6,879 um         top-level signals and straps, group grid straps and
+Metal5       horizontal  1,469,249 um     signals (the band's buses), group grid straps
+TopMetal1    vertical    11,405 um        top-level signals and straps, group grid straps and
                                           supply pins
 TopMetal2    horizontal  0                supply straps only, north to south
 ===========  ==========  ===============  ==========================================================
@@ -510,6 +507,6 @@ SRAM macros                              the kit's Liberty and LEF; the fast vie
 =======================================  =============================================================
 
 The group's timing model is checked by timing both final netlists flat with
-their parasitics in every mode at slow and fast. On run r27 this gives
-setup -0.465 ns in ``func`` and ``bist`` at slow (64 endpoints, the paths of
-Section 1), and hold passes in every mode and corner.
+their parasitics in every mode at slow and fast. On run r49 every mode and
+corner passes, with setup +0.166 ns in ``func`` and ``bist`` at slow and
+hold +0.001 ns in ``func`` and ``bist`` at fast, the group's own path.

@@ -24,8 +24,8 @@ In capture every flip-flop takes every ``test_clk`` pulse. The clocks and
 the generator are described in the Dolorest-SPM Design Specification,
 section 5.
 
-The figures in this description are read from the final databases: the top
-level of run r27 and the bank group of the r25 rebuild, which r27 uses. The
+The figures in this description are read from the final databases of
+both levels in run r49, and from that run's sign-off and simulations. The
 chain files that each level's flow writes (``scan_chains.txt`` in the
 level's results) list every flip-flop of every segment in shift order,
 the one nearest ``scan_in`` first. Each chain, traced in the final
@@ -128,9 +128,9 @@ Segment  Bits   First flip-flop                                       Last flip-
 0        1,328  ``u_reorder/g_port[7].g_entry[6].data[8]$_DFF_P_``    ``u_reorder/g_port[5].g_entry[14].data[14]$_DFF_P_``  west strip
 1        1,328  ``u_reorder/g_port[5].g_entry[11].data[14]$_DFF_P_``  ``u_reorder/g_port[3].g_entry[7].data[24]$_DFF_P_``   west strip
 2        1,327  ``u_reorder/g_port[3].g_entry[3].data[24]$_DFF_P_``   ``u_reorder/g_port[1].g_entry[7].data[29]$_DFF_P_``   west strip
-3        1,328  ``u_reorder/g_port[1].g_entry[3].data[29]$_DFF_P_``   ``u_spine3/g_lane[0].wdata[24]$_DFF_P_``              west strip (1,143), band (185)
-4        1,328  ``u_spine1/g_lane[4].wdata[24]$_DFF_P_``              ``u_scheduler/candidate[57]$_DFF_PN0_``               band
-5        1,327  ``u_scheduler/candidate[63]$_DFF_PN0_``               ``u_counters/core_ready$_DFF_PN0_``                   band (1,162), hub (165)
+3        1,328  ``u_reorder/g_port[1].g_entry[3].data[29]$_DFF_P_``   ``u_spine2/g_lane[7].wdata[9]$_DFF_P_``               west strip (1,143), band (185)
+4        1,328  ``u_spine2/g_lane[7].wdata[1]$_DFF_P_``               ``u_scheduler/head_port[24]$_DFFE_PN0P_``             band
+5        1,327  ``u_scheduler/candidate[177]$_DFF_PN0_``              ``u_counters/core_ready$_DFF_PN0_``                   band (1,162), hub (165)
 =======  =====  ====================================================  ====================================================  ==============================
 
 The core and APB domains of the top level both shift on phase 0, so a
@@ -151,12 +151,12 @@ listed in the following table, as the lower left corner of each cell in um.
 =====  ==================  ==================  ==================  ==================
 Chain  Behind group 3      Behind group 2      Behind group 1      Behind group 0
 =====  ==================  ==================  ==================  ==================
-0      (3120.96, 1039.50)  (1027.20, 1043.28)  (1023.84, 1209.60)  (999.84, 1523.34)
-1      (2572.80, 1043.28)  (1006.56, 1043.28)  (1021.44, 1194.48)  (988.80, 1523.34)
-2      (3053.76, 1035.72)  (1632.96, 1043.28)  (1030.56, 1186.92)  (991.68, 1534.68)
-3      (3130.08, 1039.50)  (1045.44, 1039.50)  (1032.00, 1190.70)  (971.52, 1530.90)
-4      (2294.40, 1043.28)  (1952.64, 1043.28)  (1035.84, 1209.60)  (1019.52, 1549.80)
-5      (3087.84, 1047.06)  (2049.60, 1035.72)  (1032.96, 1194.48)  (940.80, 1546.02)
+0      (3118.56, 1039.50)  (1027.20, 1043.28)  (1023.84, 1209.60)  (995.04, 1549.80)
+1      (2572.80, 1043.28)  (1008.48, 1043.28)  (1019.52, 1190.70)  (970.56, 1549.80)
+2      (3053.76, 1039.50)  (1632.96, 1035.72)  (1030.56, 1186.92)  (989.28, 1534.68)
+3      (3126.24, 1039.50)  (1041.12, 1043.28)  (1030.56, 1190.70)  (957.60, 1561.14)
+4      (2289.12, 1039.50)  (1979.52, 1043.28)  (1035.84, 1209.60)  (1014.72, 1549.80)
+5      (3087.84, 1047.06)  (2044.80, 1043.28)  (1038.24, 1190.70)  (952.32, 1546.02)
 =====  ==================  ==================  ==================  ==================
 
 All 24 lie in the band. The hop from group 0 to the top segment has both
@@ -181,8 +181,8 @@ Chain  NOR gate  Last flip-flop of the chain
 0      ``_15_``  ``u_reorder/g_port[5].g_entry[14].data[14]$_DFF_P_``
 1      ``_13_``  ``u_reorder/g_port[3].g_entry[7].data[24]$_DFF_P_``
 2      ``_11_``  ``u_reorder/g_port[1].g_entry[7].data[29]$_DFF_P_``
-3      ``_09_``  ``u_spine3/g_lane[0].wdata[24]$_DFF_P_``
-4      ``_19_``  ``u_scheduler/candidate[57]$_DFF_PN0_``
+3      ``_09_``  ``u_spine2/g_lane[7].wdata[9]$_DFF_P_``
+4      ``_19_``  ``u_scheduler/head_port[24]$_DFFE_PN0P_``
 5      ``_17_``  ``u_counters/core_ready$_DFF_PN0_``
 =====  ========  ====================================================
 
@@ -310,29 +310,48 @@ strobe falls at 37.5 ns of the gap, 2.5 ns before the first phase-0 pulse.
 
 The scan ports are timed with budgets of 18 ns against the mean arrival of
 their phase at the block's registers: ``scan_in`` against phase 3 and
-``scan_out`` against phase 0. With the mean arrivals of run r27 (phase 3
-at 6.031 ns slow and 2.692 ns fast, phase 0 at 5.849 ns slow and 2.561 ns
+``scan_out`` against phase 0. With the mean arrivals of run r49 (phase 3
+at 5.814 ns slow and 2.546 ns fast, phase 0 at 5.886 ns slow and 2.564 ns
 fast), the budgets allow the windows in the following table. The times
 chosen above lie inside both.
 
 ================  =========================================  =================
 Pin               Window, in the time of the table above     Chosen
 ================  =========================================  =================
-``scan_in``       may change from -3.9 ns to 10.6 ns         5 ns
+``scan_in``       may change from -4.1 ns to 10.5 ns         5 ns
 ``scan_out``      valid from 27.9 ns to 42.5 ns              37.5 ns
 ================  =========================================  =================
 
 8.4 Timing
 ----------
 
-In the ``shift`` sign-off of run r27 the worst setup slack is 0.286 ns at
-slow and the worst hold slack 0.040 ns at fast, over every path of the
-mode. ``scan_out`` meets its budget with 17.4 ns to spare at slow. The
-change of ``test_scan_en`` is checked flat on both final netlists against
-the four-cycle gap, with the pin changed at a falling edge of
-``test_clk``. On run r27 it reaches 25,789 scan enables and clock-gate test
-enables (13 more are tied off) with setup slack 27.676 ns at slow and hold
-slack 0.350 ns at slow and 2.710 ns at fast.
+In the ``shift`` sign-off of run r49 the worst setup slack is
+0.480 ns at slow and the worst hold slack 0.081 ns at fast, over
+every path of the mode. ``scan_out`` meets its budget with 17.391 ns
+to spare at slow.
+
+No mode times a change of ``test_scan_en``, since every mode holds it
+constant. The scan-enable check (``make scan-enable-timing``) times it flat
+on both final netlists with the ``capture`` constraints, the pin changing
+at a falling edge of ``test_clk`` within its 2.0 ns budget (Section 8.2).
+The test clock generator's phase-gate enables and flip-flops must see the
+change before the next rising edge, half a cycle later, and every other
+scan enable and clock-gate test enable within the four-cycle gap. The
+flow's own constraints time the pin from the same edge with the same
+budget, and give every endpoint the half cycle. The results of run r49
+are listed in the following table.
+
+============================================  ============  ============
+Endpoints                                     Slow          Fast
+============================================  ============  ============
+generator, setup in half a cycle              +1.002 ns     +2.093 ns
+other scan enables, setup in four cycles      +27.218 ns    +31.099 ns
+generator, hold                               +5.060 ns     +4.888 ns
+other scan enables, hold                      +1.005 ns     +3.108 ns
+============================================  ============  ============
+
+The generator's endpoints are the enables of the four phase gates and its
+nine flip-flops (Section 9).
 
 9. Flip-flops outside the chains
 ================================
@@ -355,9 +374,8 @@ Instances in ``u_test_clock``                          Count  Function
 10. Verification
 ================
 
-The final netlists of run r27 (top level) and of the r25 group were
-simulated without timing through a load, a capture and an unload with
-staggered phases, and through a flush of every chain. Every chain returned
+The final netlists of both levels in run r49 were simulated without timing
+through a load, a capture and an unload with staggered phases, and through a flush of every chain. Every chain returned
 each bit after exactly its length of 4,204, 4,200, 4,199, 4,200, 4,200 and
 4,199 shifts, behind four lockup latches. All 1,840 captures that the
 simulation can predict were unloaded as expected, 546 outputs showed their

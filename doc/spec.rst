@@ -188,7 +188,7 @@ Instance            Module                Place               Function
 ``u_apb``           ``spm_apb``           hub                 APB slave, ``STATUS``, ``CONTROL``, mailbox
                                                               APB side
 ``u_bist``          ``spm_bist_ctrl``     hub                 takeover, March C- sequencer, result collection
-``u_test_clock``    ``spm_test_clock``    west strip, south   phase counter, gap counter, phase clock gates,
+``u_test_clock``    ``spm_test_clock``    west strip          phase counter, gap counter, phase clock gates,
                                                               clock muxes
 ``u_core_reset``    ``spm_reset_sync``    west strip, at      core reset synchronizer
                                           ``rst_n``
@@ -462,14 +462,44 @@ capture pulse. A load, capture and unload runs as follows:
 ------------------------
 
 ``test_scan_en`` drives the scan enable of every scan flip-flop and the test
-enable of every clock gate, about 22,000 loads over the whole outline
-(estimate). It is constant within each mode, so no mode times its change,
-and the buffer tree that carries it cannot be relied on to settle within one
-10 ns ``test_clk`` cycle. The generator therefore passes no pulse for four
-``test_clk`` cycles (40 ns) after each change of ``test_scan_en``. The
-``capture`` constraints time ``test_scan_en`` as an input of ``test_clk``
-with a four-cycle path to every scan-enable and clock-gate test pin, which
-the gap justifies.
+enable of every clock gate, 25,788 pins over the whole outline in run r49,
+and the test clock generator. It is constant within each mode,
+so no sign-off mode times its change. The tester changes it at a falling
+edge of ``test_clk``, at most 2.0 ns after the edge at the block's pins
+(Dolorest-SPM Integration Notes, section 6).
+
+The generator must see the change before the next rising edge, 5 ns after
+the falling one. The change itself masks the phase gates' enables, and
+``scan_en_sample``, ``gap_count``, ``phase_count`` and ``pulse_enable`` take
+the new value at that edge. A later change would pass one more phase-0
+pulse after the last phase-3 pulse of a load, or a second capture pulse
+after the last capture pulse, while the other scan enables switch. The
+generator, placed in the west strip about 1.5 mm from the pin, keeps its
+own branch: after global placement the flow splits the port's net at the
+pin into a strong buffer that drives the generator's pins alone
+(``scan_enable_generator``) and a buffer for every other load
+(``scan_enable_tree``), from which design repair builds the tree. The
+generator's path is thus its own buffer, the repeaters that design repair
+puts along the route, and its own gates.
+The tree cannot be relied on to settle within one 10 ns cycle, so the
+generator passes no pulse for four ``test_clk`` cycles (40 ns) after each
+change.
+
+The parts of the path and where each is timed are listed in the following
+table. The slacks are those of the scan-enable check on run r49, which
+times both final netlists flat with the ``capture`` constraints and the pin
+free. The ECO rounds read the mode files, which hold the pin constant, so
+only the flow's repair before them and this check see the change.
+
+=====================================  ==============================  ===============================  ==========================
+Endpoints                              Flow constraints                Check, required                  Slack, slow / fast
+=====================================  ==============================  ===============================  ==========================
+generator's gate enables and           from the falling edge, 2.0 ns   next rising edge, no multicycle  +1.002 / +2.093 ns
+flip-flops                             budget, no multicycle
+every other scan enable and clock      the same half cycle             four cycles after the change     +27.218 / +31.099 ns
+gate test enable                                                       (35 ns from the falling edge)
+hold at every endpoint                 change at the falling edge      the edge before the change       +1.005 / +3.108 ns
+=====================================  ==============================  ===============================  ==========================
 
 5.5 Chains and lockup latches
 -----------------------------
@@ -783,7 +813,7 @@ Pins                                 Count  Edge                            Orde
                                                                             Metal5
 ``clk``, ``rst_n``, ``stall``        3      west                            middle of the edge
 APB                                  83     notch edges, beside the hub     Metal3, Metal5 and Metal4
-``test_*``, ``scan_*``               15     south edge of the west strip    beside ``u_test_clock``
+``test_*``, ``scan_*``               15     south edge of the west strip    Metal4
 group pins                           658    group's pin edge, facing the    Metal4 and Metal2, 2,500 tracks
                                             band                            per layer on a 1,050 um edge
 ===================================  =====  ==============================  =====================================
@@ -1096,8 +1126,10 @@ reset four-state    top           ``make signoff``    Icarus, no control output 
 flat timing         both          ``make signoff``    both final netlists with their parasitics, every
                                                       mode, slow and fast, port budgets from the
                                                       reference pins of the top's sign-off run
-scan enable         both          ``make signoff``    ``test_scan_en`` against the four-cycle gap at
-                                                      every scan enable, flat
+scan enable         both          ``make signoff``    ``test_scan_en`` from a falling edge of
+                                                      ``test_clk``, flat: half a cycle to the test
+                                                      clock generator, four cycles to every other
+                                                      scan enable
 hold buffers        each level    ``make signoff``    hold-buffer area under 8% of cell area
 clock tree          each level    ``make signoff``    insertion delay and skew, registers at the group
                                                       pins within 0.3 ns of their mean

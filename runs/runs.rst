@@ -65,6 +65,9 @@ r43  spm        ECO, four checks    +0.195    0.00      +0.063     0         0  
 r44  spm        ECO, four checks    +0.273    0.00      +0.068     0         0    not recorded               band_lanes.rst
 r45  both       make signoff, full  +0.273    0.00      +0.068     0         0    1,104,908 (sign-off)       top_clock.rst
 r46  spm        ECO trial, 4 chk.   +0.227    0.00      +0.080     n/a       0    not recorded               top_clock.rst
+r47  spm        detailed placement  -0.72     n/a       not run    not run   n/a  not recorded               scan_enable.rst
+r48  spm        detailed placement  +0.15     n/a       not run    not run   n/a  not recorded               scan_enable.rst
+r49  both       every step, full    +0.257    0.00      +0.069     0         0    1,105,688 (sign-off)       scan_enable.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -199,6 +202,15 @@ made with the flow of commit 8809aba, which main does not hold; its timing
 columns come from sign-off's four checks and its DRC column from the
 round's detailed routing (Top-Level Clock Tree at the Group Pins, Section
 8).
+
+r47 and r48 are trial placements of the top for the scan enable's half
+cycle into the test clock generator, with the group's placed views; their
+WNS columns are the worst generator endpoint alone, from the scan enable's
+falling edge with ideal clocks (Scan Enable into the Test Clock Generator,
+Section 3). r49 is the build of that change, every step of ``make
+signoff`` run on it; its row gives the top's figures from its full
+sign-off run, the area column sign-off's cell area (Section 4 of the same
+record).
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

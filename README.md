@@ -174,7 +174,9 @@ command (r45). On r49 the top took 2 h 51 min from synthesis through both
 ECO rounds, and its full sign-off run 60 minutes on 4 jobs. `make handoff` then writes the hand-off views (GDS,
 LEF, Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff`
 from the final databases and their sign-off runs; on r31 it wrote 47
-files in about 5 minutes. `make model` runs the protocol models.
+files in about 5 minutes. `make handoff-figures` prints every figure that
+the Integration Notes and the Scan Description take from a build, each
+with the file it was read from. `make model` runs the protocol models.
 
 ## Tools
 
@@ -200,7 +202,7 @@ at `$PDK_ROOT`.
 | `model/` | protocol models |
 | `constraints/` | SDC by mode and level |
 | `flow/` | flow settings and Tcl hooks of both levels |
-| `scripts/` | floorplan, target, hold-share, clock-tree, band-lane and flat-timing checks, layout picture |
+| `scripts/` | floorplan, target, hold-share, clock-tree, band-lane, scan-enable and flat-timing checks, layout picture, report excerpts and hand-off figures |
 | `signoff/` | sign-off configurations, limits and open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | interface and design specifications, integration notes, scan description, design review |

@@ -75,6 +75,11 @@ done
 work=$work_root/${check//-/_}
 [[ $mode == bad && $check != bist ]] && work=${work}_bad
 mkdir -p "$work" || fail "cannot create $work"
+
+# The BIST's bad input shares the good build, so its run keeps a log of its
+# own and the good run's log stays readable.
+run_log=$work/run.log
+[[ $mode == bad ]] && run_log=$work/run_bad.log
 timings=()
 
 copy_group() {
@@ -140,13 +145,13 @@ simulate() {
   local word=$1
   shift
   step_start
-  timeout "$run_limit" "$@" > "$work/run.log" 2>&1
+  timeout "$run_limit" "$@" > "$run_log" 2>&1
   local status=$?
   timings+=("run $(step_seconds) s")
-  [[ $status -eq 124 ]] && fail "the run passed ${run_limit} s (see $work/run.log)"
-  grep -v -E "^- |^$word (PASS|FAIL)" "$work/run.log" | grep -v -F '$finish called' | grep -v "^\s*$" | head -40
-  verdict_line=$(grep -E "^$word (PASS|FAIL)" "$work/run.log" | tail -1)
-  [[ -n $verdict_line ]] || fail "the run ended without a result, status $status (see $work/run.log)"
+  [[ $status -eq 124 ]] && fail "the run passed ${run_limit} s (see $run_log)"
+  grep -v -E "^- |^$word (PASS|FAIL)" "$run_log" | grep -v -F '$finish called' | grep -v "^\s*$" | head -40
+  verdict_line=$(grep -E "^$word (PASS|FAIL)" "$run_log" | tail -1)
+  [[ -n $verdict_line ]] || fail "the run ended without a result, status $status (see $run_log)"
 }
 
 # Good input: the bench's verdict. Bad input: the bench must fail, and its
@@ -161,13 +166,13 @@ judge() {
       echo "PASS $name: $summary"
       exit 0
     fi
-    fail "$summary (see $work/run.log)"
+    fail "$summary (see $run_log)"
   fi
-  if [[ $verdict_line == "$word FAIL"* ]] && grep -q -E "$reason" "$work/run.log"; then
-    echo "PASS $name: the check fails as it must, with \"$(grep -m1 -E "$reason" "$work/run.log")\"; ${timings[*]}"
+  if [[ $verdict_line == "$word FAIL"* ]] && grep -q -E "$reason" "$run_log"; then
+    echo "PASS $name: the check fails as it must, with \"$(grep -m1 -E "$reason" "$run_log")\"; ${timings[*]}"
     exit 0
   fi
-  fail "the check did not fail for the expected reason /$reason/: $summary (see $work/run.log)"
+  fail "the check did not fail for the expected reason /$reason/: $summary (see $run_log)"
 }
 
 # ============================================================================

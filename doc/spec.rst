@@ -476,9 +476,10 @@ pulse after the last phase-3 pulse of a load, or a second capture pulse
 after the last capture pulse, while the other scan enables switch. The
 generator, placed in the west strip about 1.5 mm from the pin, keeps its
 own branch: after global placement the flow splits the port's net at the
-pin into a strong buffer that drives the generator's pins alone
-(``scan_enable_generator``) and a buffer for every other load
-(``scan_enable_tree``), from which design repair builds the tree. The
+pin into a strong buffer that drives the generator's pins alone and a
+buffer for every other load, from which design repair builds the tree. The
+two are named ``scan_enable_generator`` and ``scan_enable_tree``, with a
+number that the tool appends. The
 generator's path is thus its own buffer, the repeaters that design repair
 puts along the route, and its own gates.
 The tree cannot be relied on to settle within one 10 ns cycle, so the

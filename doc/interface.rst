@@ -267,7 +267,7 @@ Integration Notes, section 9.
 Registers are 32 bits wide at word addresses. A transfer to an APB-domain
 register completes in its access phase with no wait state. A transfer to a
 core-domain register (the counters and ``BIST_RESULT``) crosses to the core
-clock and back with a four-phase handshake, and completes with four or five
+clock and back with a four-phase handshake, and completes with four to six
 wait states.
 A transfer to a core-domain register while the core domain is in reset
 completes with ``apb_slverr`` high and ``apb_rdata`` zero. A write to a

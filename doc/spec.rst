@@ -1038,7 +1038,8 @@ The models fixed the following rules, which the RTL follows.
 5. A bank that loses under the one-read-per-port rule serves nothing in that
    cycle and keeps its pointer.
 6. A queue pops before it is written in the same cycle.
-7. Two writes to one word in one array cycle leave either word.
+7. Two writes to one word in one array cycle are served in round-robin order,
+   and the word written last stays.
 
 A port's requests to different banks can be served out of issue order, which
 is not visible at the ports, because each bank keeps issue order on its own

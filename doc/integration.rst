@@ -18,7 +18,7 @@ ports, registers and ordering rules are stated in the Dolorest-SPM
 Interface Specification, and its structure in the Dolorest-SPM Design
 Specification.
 
-The figures in these notes are read from run r49: its final databases of
+The figures in these notes are read from run r50: its final databases of
 both levels, its sign-off runs and the project's checks on them. The
 sign-off command says SIGNOFF PASS for ``spm`` and for ``spm_group``, and
 every check of the project passes, so no item is open. Section 11 lists
@@ -195,7 +195,7 @@ VSS     south   x 3161.52           0                   G3
 
 The block runs from one supply, 1.2 V nominal, with no power domain or
 switch. At the typical corner it draws 156.5 mW with the random-traffic
-workload (130 mA per rail) and 107.3 mW with random scan shift (run r49).
+workload (130 mA per rail) and 107.3 mW with random scan shift (run r50).
 
 The specification limits the static drop of each rail to 2% at 1.25 times
 the power of the heavier workload, which is 1.6% at the measured power. It
@@ -255,7 +255,7 @@ never do while it is high. In ``shift`` the test clock generator divides
 section 7).
 
 The port budgets of Section 6 are set against the mean arrival of each
-clock at the block's registers. The mean arrivals of run r49 are listed in
+clock at the block's registers. The mean arrivals of run r50 are listed in
 the following table. A chip that clocks its own registers on these
 interfaces with the same insertion delay meets the budgets as written.
 
@@ -410,7 +410,7 @@ Step    Access                    Address    Data      Condition
 
 ``STATUS`` bit 3 (``BIST_FAIL``) is the OR of the result. A read of
 ``BIST_RESULT`` completes with ``apb_slverr`` while the core is in reset.
-On the final netlists of run r49 this sequence saw ``BIST_DONE`` 5,166 core
+On the final netlists of run r50 this sequence saw ``BIST_DONE`` 5,166 core
 cycles after the write of step 3, read ``BIST_RESULT`` as 0x00 and then
 read all 4,096 words as zero.
 
@@ -418,7 +418,7 @@ read all 4,096 words as zero.
 =========================
 
 The block uses every routing layer of the kit, as the following table
-lists. The wire lengths are those of the top level's own nets in run r49.
+lists. The wire lengths are those of the top level's own nets in run r50.
 
 ===========  ==========  ===============  ==========================================================
 Layer        Kit         Top-level wire   Use in the block
@@ -507,6 +507,6 @@ SRAM macros                              the kit's Liberty and LEF; the fast vie
 =======================================  =============================================================
 
 The group's timing model is checked by timing both final netlists flat with
-their parasitics in every mode at slow and fast. On run r49 every mode and
+their parasitics in every mode at slow and fast. On run r50 every mode and
 corner passes, with setup +0.166 ns in ``func`` and ``bist`` at slow and
 hold +0.001 ns in ``func`` and ``bist`` at fast, the group's own path.

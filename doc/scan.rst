@@ -25,7 +25,7 @@ the generator are described in the Dolorest-SPM Design Specification,
 section 5.
 
 The figures in this description are read from the final databases of
-both levels in run r49, and from that run's sign-off and simulations. The
+both levels in run r50, and from that run's sign-off and simulations. The
 chain files that each level's flow writes (``scan_chains.txt`` in the
 level's results) list every flip-flop of every segment in shift order,
 the one nearest ``scan_in`` first. Each chain, traced in the final
@@ -310,7 +310,7 @@ strobe falls at 37.5 ns of the gap, 2.5 ns before the first phase-0 pulse.
 
 The scan ports are timed with budgets of 18 ns against the mean arrival of
 their phase at the block's registers: ``scan_in`` against phase 3 and
-``scan_out`` against phase 0. With the mean arrivals of run r49 (phase 3
+``scan_out`` against phase 0. With the mean arrivals of run r50 (phase 3
 at 5.814 ns slow and 2.546 ns fast, phase 0 at 5.886 ns slow and 2.564 ns
 fast), the budgets allow the windows in the following table. The times
 chosen above lie inside both.
@@ -325,7 +325,7 @@ Pin               Window, in the time of the table above     Chosen
 8.4 Timing
 ----------
 
-In the ``shift`` sign-off of run r49 the worst setup slack is
+In the ``shift`` sign-off of run r50 the worst setup slack is
 0.480 ns at slow and the worst hold slack 0.081 ns at fast, over
 every path of the mode. ``scan_out`` meets its budget with 17.391 ns
 to spare at slow.
@@ -338,7 +338,7 @@ The test clock generator's phase-gate enables and flip-flops must see the
 change before the next rising edge, half a cycle later, and every other
 scan enable and clock-gate test enable within the four-cycle gap. The
 flow's own constraints time the pin from the same edge with the same
-budget, and give every endpoint the half cycle. The results of run r49
+budget, and give every endpoint the half cycle. The results of run r50
 are listed in the following table.
 
 ============================================  ============  ============
@@ -374,7 +374,7 @@ Instances in ``u_test_clock``                          Count  Function
 10. Verification
 ================
 
-The final netlists of both levels in run r49 were simulated without timing
+The final netlists of both levels in run r50 were simulated without timing
 through a load, a capture and an unload with staggered phases, and through a flush of every chain. Every chain returned
 each bit after exactly its length of 4,204, 4,200, 4,199, 4,200, 4,200 and
 4,199 shifts, behind four lockup latches. All 1,840 captures that the

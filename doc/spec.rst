@@ -462,7 +462,7 @@ capture pulse. A load, capture and unload runs as follows:
 ------------------------
 
 ``test_scan_en`` drives the scan enable of every scan flip-flop and the test
-enable of every clock gate, 25,788 pins over the whole outline in run r49,
+enable of every clock gate, 25,788 pins over the whole outline in run r50,
 and the test clock generator. It is constant within each mode,
 so no sign-off mode times its change. The tester changes it at a falling
 edge of ``test_clk``, at most 2.0 ns after the edge at the block's pins
@@ -487,7 +487,7 @@ generator passes no pulse for four ``test_clk`` cycles (40 ns) after each
 change.
 
 The parts of the path and where each is timed are listed in the following
-table. The slacks are those of the scan-enable check on run r49, which
+table. The slacks are those of the scan-enable check on run r50, which
 times both final netlists flat with the ``capture`` constraints and the pin
 free. The ECO rounds read the mode files, which hold the pin constant, so
 only the flow's repair before them and this check see the change.

@@ -68,6 +68,7 @@ r46  spm        ECO trial, 4 chk.   +0.227    0.00      +0.080     n/a       0  
 r47  spm        detailed placement  -0.72     n/a       not run    not run   n/a  not recorded               scan_enable.rst
 r48  spm        detailed placement  +0.15     n/a       not run    not run   n/a  not recorded               scan_enable.rst
 r49  both       every step, full    +0.257    0.00      +0.069     0         0    1,105,688 (sign-off)       scan_enable.rst
+r50  both       make signoff, full  +0.257    0.00      +0.069     0         0    1,105,688 (sign-off)       scan_enable.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -211,6 +212,15 @@ Section 3). r49 is the build of that change, every step of ``make
 signoff`` run on it; its row gives the top's figures from its full
 sign-off run, the area column sign-off's cell area (Section 4 of the same
 record).
+
+r50 is ``make signoff`` from an empty build folder in a clean clone of
+commit 0d778c8 (4 threads for the group, 8 for the top's flow, 4 jobs for
+each full sign-off run), which ended with ``signoff: 28 passed, 0 failed``
+after 5 h 39 min (Scan Enable into the Test Clock Generator, Section 5). Its
+row gives the top's figures from its full sign-off run, the area column
+sign-off's cell area. Its databases repeat r49's byte for byte, and the
+pictures ``spm_route.png`` and ``spm_clock_plan.png`` written from its final
+database equal r49's.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. scan_enable.rst  Scan enable into the test clock generator, r47 to r49
+.. scan_enable.rst  Scan enable into the test clock generator, r47 to r50
 .. ============================================================================
 
 =========================================
@@ -112,3 +112,32 @@ worst slew 2.312 ns, both passing).
 
 Not run on r49: ``make signoff`` as one command, ``signoff run --release``
 and ``make handoff``.
+
+5. Run r50
+==========
+
+r50 is ``make signoff`` as one command from an empty build folder in a
+clean clone of commit 0d778c8. Its flow, constraints and checks equal
+those of 51c80f1 but for the log file of the BIST check's bad input
+(39f59a4); the other commits between them change documents and records.
+It ended after 20,343 s (5 h 39 min) with::
+
+   signoff: 28 passed, 0 failed
+
+The sign-off command's verdicts, from the same log::
+
+   SIGNOFF PASS spm_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS spm: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PARTIAL spm_group-shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+   SIGNOFF PARTIAL spm-shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The two PARTIAL verdicts are the shift-workload power runs, which run only
+the power and IR checks by design (``make power-shift-group`` and ``make
+power-shift-top``); both passed them.
+
+Every database of r50 equals r49's byte for byte (md5 of the group's and
+the top's routed and final databases and netlists), and every figure that
+``make handoff-figures`` prints from the build equals r49's (294
+figures), so the figures of Section 4 stand for r50.
+
+Not run on r50: ``signoff run --release`` and ``make handoff``.

@@ -9,28 +9,24 @@ IHP SG13G2 for 115 MHz, as four copies of one hardened bank group
 
 ![Top level after routing](runs/spm_route.png)
 
-The picture shows the routed top level after its timing ECO (run r49): the
+The picture shows the routed top level after its timing ECO (run r50): the
 west strip with the reorder buffers, G0 in the north row, the band with
 the scheduler and the reply merge, G1 to G3 in the south row, the hub
-beside G0 and the empty notch. `runs/spm_clock_plan.png` shows r49's clock
+beside G0 and the empty notch. `runs/spm_clock_plan.png` shows r50's clock
 network alone, and `runs/spm_clock.png` that of r31 with the stock balance.
 
 ## Status
 
-The design is signed off at both levels on run r49, the build in which the
-scan enable reaches the test clock generator within half a `test_clk`
-cycle. The sign-off command says SIGNOFF PASS for `spm_group` (30 passed)
-and for `spm` (31 passed), with the lock check in place. The frozen,
-rebuilt and faults checks are not applicable, since the configurations
-list no frozen view, rebuilt view or fault. All 28 steps of `make
-signoff` passed on that build, each own check with the bad input that it
-must fail on. They were run one by one, several side by side, and not as
-one `make signoff` command. The group's stages were built by commit
-07d2dbe, whose group inputs equal those of 661a6a4, and the top's stages
-from an empty folder by commit 661a6a4. The sign-off runs and checks ran
-at commits b801518 and 51c80f1, which change only report scripts and the
-band lane check's trace (`runs/scan_enable.rst`). `signoff/pending` holds
-no open item.
+The design is signed off at both levels on run r50: one `make signoff`,
+run as one command from an empty build folder in a clean clone of commit
+0d778c8, ended with `signoff: 28 passed, 0 failed` after 5 h 39 min. The
+sign-off command says SIGNOFF PASS for `spm_group` (30 passed) and for
+`spm` (31 passed), with the lock check in place. The frozen, rebuilt and
+faults checks are not applicable, since the configurations list no frozen
+view, rebuilt view or fault. The project's own checks passed, and each
+failed as it must on its bad input. `signoff/pending` holds no open
+item. Run r50 is the build in which the scan enable reaches the test clock generator within
+half a `test_clk` cycle (`runs/scan_enable.rst`).
 
 What closed the top (`runs/top_clock.rst`, `runs/band_lanes.rst`,
 `runs/top_route.rst`, `runs/scan_enable.rst`):
@@ -53,11 +49,11 @@ What closed the top (`runs/top_clock.rst`, `runs/band_lanes.rst`,
   tester changes it, with a 2.0 ns input budget: half a cycle to the test
   clock generator, which takes it on its own branch of the pin, and the
   four-cycle pulse gap to every other scan enable (Design Specification,
-  Section 5.4). On r49 the generator's worst endpoint has +1.002 ns of
+  Section 5.4). On r50 the generator's worst endpoint has +1.002 ns of
   slack at slow.
 
 Scripts of the hold-only third ECO round (r46) are not in the flow, which
-r49 signs off without it; `runs/top_clock.rst`, Section 8, gives its make
+r50 signs off without it; `runs/top_clock.rst`, Section 8, gives its make
 target.
 
 Release 1.0 (tag `v1.0`, commit 9a137c8, run r32) predates these changes;
@@ -71,40 +67,40 @@ die is an L in a 3,640.8 x 2,600.6 um box with a 20% notch, 7.575 mm2.
 
 The targets are listed in the following table with the latest measured
 figure and the run behind it. The runs are described in `runs/runs.rst`.
-Every figure of the table comes from run r49 (group stages of commit
-07d2dbe, top stages of commit 661a6a4, RTL of commit e4ea52b, sign-off runs
-and checks at b801518 and 51c80f1): the group's and the top's full runs of
-the sign-off command (SIGNOFF PASS spm_group: 30 passed; SIGNOFF PASS spm:
-31 passed; frozen, rebuilt and faults, and the group's levels, not
-applicable by configuration), the shift-workload power runs and the
-project's own checks, each step of `make signoff` run on that build.
+Every figure of the table comes from run r50, one `make signoff` from an
+empty build folder in a clean clone of commit 0d778c8 (RTL of commit
+e4ea52b): the group's and the top's full runs of the sign-off command
+(SIGNOFF PASS spm_group: 30 passed; SIGNOFF PASS spm: 31 passed; frozen,
+rebuilt and faults, and the group's levels, not applicable by
+configuration), the shift-workload power runs and the project's own
+checks, all steps of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read latency | exactly 14 array cycles | met in every checked read | r49, bench of both full runs |
-| Throughput with spread requests | 8 accesses per cycle | 8.0 | r49, bench run `spread` |
-| Gate-level bench | every run passes | group and top final netlists: every run passes | r49 full runs |
-| Coverage | 90% of lines and branches | group 100% and 100%; top 99.2% and 99.5% | r49 full runs |
-| Mutants | 85% and 70% | group 96.7% and 90%; top 96.7% and 100% (one survivor, a lockup latch that carries no data at RTL) | r49 full runs |
-| Setup, every mode, slow, routed | no violation | group +0.144 ns; top +0.257 ns (capture; func and bist +0.259 ns) | r49 full runs |
-| Hold, every mode, fast, routed | no violation | group +0.001 ns; top +0.069 ns (capture; func, bist and shift +0.081 ns) | r49 full runs |
-| Clock slew, port skew (sign-off bars) | 150 ps at typical; port registers within 0.5 ns of the mean | top 56.3 ps; port skew 0.385 ns; group 85.6 ps, 0.219 ns | r49 full runs |
-| DRC, LVS, antennas | no error, no waiver | group and top pass, no router violation | r49 full runs |
-| Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW (func), 0.059% at 18.3 mW (shift); top 0.577% at 156.5 mW (func), 0.327% at 107.3 mW (shift), fed at the six taps; joined bound 0.670% (func), 0.386% (shift) | r49 full runs, `make power-shift-group`, `make power-shift-top`, `make joined-ir` |
-| Port budgets | `ls*` 3.5 ns, `stall` 4.8 ns, APB 11 ns, scan 18 ns, `test_scan_en` 2.0 ns after the falling edge | constraints pass the early check and the full runs; `test_scan_en` by the scan-enable check | `make ci`; r49 full runs, `make scan-enable-timing` |
-| Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r49, `make targets-check` |
-| Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 2.86% (1,935 cells), counted pass by pass | r49, `make hold-share` |
-| Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | within 0.201 ns at slow | r49, `make clock-tree` |
-| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | top registers at the pins 3.62 to 3.78 ns at slow (func); farthest 0.202 ns in func (G3) and 0.186 ns in capture (G2) at slow, 0.099 and 0.124 ns at fast; 1.398 ns on the release build r32 | r49, `make clock-tree` |
-| Flat timing, both levels | no violation | flat top: setup +0.166 ns at slow (func and bist), hold +0.001 ns at fast (func and bist, the group's own path), all eight sessions pass | r49, `make flat-timing` |
-| Scan enable into the test clock generator | half a `test_clk` cycle from the falling edge, 2.0 ns input budget | setup +1.002 ns at slow, +2.093 ns at fast (13 endpoints: four phase gates, nine flip-flops) | r49, `make scan-enable-timing` |
-| Scan enable against the four-cycle gap | no violation | group: setup +27.229 ns, hold +0.481 ns (fast); flat top: setup +27.218 ns at slow, hold +1.005 ns at slow and +3.108 ns at fast | r49, `make scan-enable-timing`, `make scan-enable-timing-group` |
-| Scan shift, final netlist | every chain loads, captures and unloads | group and top final netlists pass | r49 |
-| BIST march, netlist | passes on all eight macros | passes on the top's final netlist with the group's | r49 |
-| Four-state reset | no unknown control output | passes on the top's final netlist | r49 |
-| Band lanes at global route | no span over the 1,850 um repeater pitch, no slew over 2.507 ns | longest span 1,780 um, worst slew 2.312 ns (`merge_valid`); 1,937 um without the band repeaters | r49, `make reply-lanes` |
-| Plain channels between groups | at most 40 um | 20.16 um | r49 |
-| Placed cells | about 74,000 (estimate) | about 144,000 in sign-off's count (57,829 top, 21,578 a group) | r49 full runs |
+| Read latency | exactly 14 array cycles | met in every checked read | r50, bench of both full runs |
+| Throughput with spread requests | 8 accesses per cycle | 8.0 | r50, bench run `spread` |
+| Gate-level bench | every run passes | group and top final netlists: every run passes | r50 full runs |
+| Coverage | 90% of lines and branches | group 100% and 100%; top 99.2% and 99.5% | r50 full runs |
+| Mutants | 85% and 70% | group 96.7% and 90%; top 96.7% and 100% (one survivor, a lockup latch that carries no data at RTL) | r50 full runs |
+| Setup, every mode, slow, routed | no violation | group +0.144 ns; top +0.257 ns (capture; func and bist +0.259 ns) | r50 full runs |
+| Hold, every mode, fast, routed | no violation | group +0.001 ns; top +0.069 ns (capture; func, bist and shift +0.081 ns) | r50 full runs |
+| Clock slew, port skew (sign-off bars) | 150 ps at typical; port registers within 0.5 ns of the mean | top 56.3 ps; port skew 0.385 ns; group 85.6 ps, 0.219 ns | r50 full runs |
+| DRC, LVS, antennas | no error, no waiver | group and top pass, no router violation | r50 full runs |
+| Static IR drop | 0.8% a level, 1.6% joined | group 0.093% at 17.2 mW (func), 0.059% at 18.3 mW (shift); top 0.577% at 156.5 mW (func), 0.327% at 107.3 mW (shift), fed at the six taps; joined bound 0.670% (func), 0.386% (shift) | r50 full runs, `make power-shift-group`, `make power-shift-top`, `make joined-ir` |
+| Port budgets | `ls*` 3.5 ns, `stall` 4.8 ns, APB 11 ns, scan 18 ns, `test_scan_en` 2.0 ns after the falling edge | constraints pass the early check and the full runs; `test_scan_en` by the scan-enable check | `make ci`; r50 full runs, `make scan-enable-timing` |
+| Group utilization | 52% | 51.89% (60.63% with tree and repair cells) | r50, `make targets-check` |
+| Hold buffers | under 8% of cell area | group 1.22% (347 cells); top 2.86% (1,935 cells), counted pass by pass | r50, `make hold-share` |
+| Clock insertion and skew, group | registers at the pins within 0.3 ns of their mean | within 0.201 ns at slow | r50, `make clock-tree` |
+| Clock insertion and skew, top | group-pin registers within 0.3 ns of their mean | top registers at the pins 3.62 to 3.78 ns at slow (func); farthest 0.202 ns in func (G3) and 0.186 ns in capture (G2) at slow, 0.099 and 0.124 ns at fast; 1.398 ns on the release build r32 | r50, `make clock-tree` |
+| Flat timing, both levels | no violation | flat top: setup +0.166 ns at slow (func and bist), hold +0.001 ns at fast (func and bist, the group's own path), all eight sessions pass | r50, `make flat-timing` |
+| Scan enable into the test clock generator | half a `test_clk` cycle from the falling edge, 2.0 ns input budget | setup +1.002 ns at slow, +2.093 ns at fast (13 endpoints: four phase gates, nine flip-flops) | r50, `make scan-enable-timing` |
+| Scan enable against the four-cycle gap | no violation | group: setup +27.229 ns, hold +0.481 ns (fast); flat top: setup +27.218 ns at slow, hold +1.005 ns at slow and +3.108 ns at fast | r50, `make scan-enable-timing`, `make scan-enable-timing-group` |
+| Scan shift, final netlist | every chain loads, captures and unloads | group and top final netlists pass | r50 |
+| BIST march, netlist | passes on all eight macros | passes on the top's final netlist with the group's | r50 |
+| Four-state reset | no unknown control output | passes on the top's final netlist | r50 |
+| Band lanes at global route | no span over the 1,850 um repeater pitch, no slew over 2.507 ns | longest span 1,780 um, worst slew 2.312 ns (`merge_valid`); 1,937 um without the band repeaters | r50, `make reply-lanes` |
+| Plain channels between groups | at most 40 um | 20.16 um | r50 |
+| Placed cells | about 74,000 (estimate) | about 144,000 in sign-off's count (57,829 top, 21,578 a group) | r50 full runs |
 
 ## Release 1.0
 
@@ -136,9 +132,9 @@ sides of the pins, against the 0.3 ns that the groups' port budgets
 assume. Setup and hold still pass everywhere in the flat timing of both
 levels, since the sign-off and flat timing read the real arrivals; the
 skew bound protects the port budgets that a group's own closure assumed.
-Main's flow closes that item (section Status, run r49); no release has
+Main's flow closes that item (section Status, run r50); no release has
 been cut from it, and `signoff run --release` and `make handoff` were not
-run on r49.
+run on r50.
 
 ## Use
 
@@ -164,14 +160,13 @@ half cycle and the four-cycle pulse gap, the
 joined grids' IR-drop bound, and the final-netlist shift, BIST and
 four-state reset simulations, and the band lanes at global route. Power and IR drop with the scan-shift
 workload run as variants of both configurations (`make power-shift-group`,
-`make power-shift-top`). It runs every step and counts them. The group
-takes 27 minutes to GDS on 4 threads and 55 minutes with its ECO, views
-and full sign-off run; the top 1 h 33 min from synthesis to GDS with the
-clock plan (40 minutes of it the tree stage) and 44 minutes for both ECO
-rounds on 8 threads, and its full sign-off run 52 minutes on 4 jobs (run
-r45). From an empty build folder, `make signoff` took 4 h 48 min as one
-command (r45). On r49 the top took 2 h 51 min from synthesis through both
-ECO rounds, and its full sign-off run 60 minutes on 4 jobs. `make handoff` then writes the hand-off views (GDS,
+`make power-shift-top`). It runs every step and counts them. On run r50
+the group took 31 minutes to GDS on 4 threads and 58 minutes with its ECO,
+views and full sign-off run; the top 1 h 40 min from synthesis to GDS with
+the clock plan (44 minutes of it the tree stage) and 59 minutes for both
+ECO rounds on 8 threads, and its full sign-off run 60 minutes on 4 jobs.
+From an empty build folder, `make signoff` took 5 h 39 min as one command
+(r50). `make handoff` then writes the hand-off views (GDS,
 LEF, Liberty, netlists, SPEF, SDC and a manifest) into `build/handoff`
 from the final databases and their sign-off runs; on r31 it wrote 47
 files in about 5 minutes. `make handoff-figures` prints every figure that

@@ -18,8 +18,12 @@ module spm_tb;
   localparam int  CONTROL_LAG     = 16;
   localparam int  STATUS_LAG_PCLK = 4;
   localparam int  BIST_START_LAG  = 12;
-  localparam int  BIST_MIN_CYCLES = 5120;
-  localparam int  BIST_MAX_CYCLES = 6000;
+
+  // Stall cycles of a run that starts with no request waiting. A run with a
+  // capture window is timed partly on test_clk, so only a range is judged.
+  localparam int  BIST_STALL_CYCLES = 5140;
+  localparam int  BIST_MIN_CYCLES   = 5120;
+  localparam int  BIST_MAX_CYCLES   = 6000;
 
   // The capture window opens inside the march's second element (read 0,
   // write 1), whose lost writes the third element reads back.
@@ -228,6 +232,8 @@ module spm_tb;
   bit          bist_active      = 0;
   int          bist_runs        = 0;
   int          stall_run        = 0;
+  int          waiting_run      = 0;
+  bit          bist_window      = 0;
 
   // Counter bookkeeping: prefix sums of stall and conflict cycles
   longint      stall_prefix[$];
@@ -398,9 +404,15 @@ module spm_tb;
         end else begin
           if (!model.is_empty())
             fail($sformatf("BIST ended with %0d accepted requests not served", model.waiting_total()));
-          if (stall_run < BIST_MIN_CYCLES || stall_run > BIST_MAX_CYCLES)
-            fail($sformatf("BIST held stall for %0d cycles, expected %0d to %0d", stall_run, BIST_MIN_CYCLES, BIST_MAX_CYCLES));
+          if (bist_window) begin
+            if (stall_run < BIST_MIN_CYCLES || stall_run > BIST_MAX_CYCLES)
+              fail($sformatf("BIST held stall for %0d cycles, expected %0d to %0d", stall_run, BIST_MIN_CYCLES, BIST_MAX_CYCLES));
+          end else if (stall_run != BIST_STALL_CYCLES + waiting_run) begin
+            fail($sformatf("BIST held stall for %0d cycles, %0d of them with requests waiting, expected exactly %0d",
+                           stall_run, waiting_run, BIST_STALL_CYCLES + waiting_run));
+          end
           bist_active = 0;
+          bist_window = 0;
           bist_runs++;
           model.fill_zero();
         end
@@ -425,6 +437,12 @@ module spm_tb;
                        stall_seen, expected, expected ? model.stall_reason : "no stall rule holds", model.array_count));
     end
     stall_run = stall_seen ? stall_run + 1 : 0;
+
+    // Stall cycles in which the banks still serve accepted requests
+    if (!stall_seen)
+      waiting_run = 0;
+    else if (!model.is_empty())
+      waiting_run++;
 
     // Released data, or held data
     array_cycle = judge && !stall_seen && !model.in_reset;
@@ -467,6 +485,7 @@ module spm_tb;
         model.forget_memory();
       bist_active = 0;
       bist_armed  = 0;
+      bist_window = 0;
       for (int p = 0; p < PORTS; p++)
         last_rdata[p] = 0;
     end else if (rst_target == 1 && rst_n == 0) begin
@@ -1186,7 +1205,8 @@ module spm_tb;
     @(negedge clk);
     while (pclk !== 1'b0)
       @(negedge clk);
-    test_mode = 1;
+    bist_window = 1;
+    test_mode   = 1;
     repeat (WINDOW_PULSES) @(negedge test_clk);
     while (clk !== 1'b0 || pclk !== 1'b0)
       @(negedge test_clk);

@@ -58,9 +58,9 @@ proc area {box} {
 # Utilization
 # ----------------------------------------------------------------------------
 # The core is sized for the cells that the netlist brings to placement and
-# the macros. What the tree, repair, hold repair and antenna repair add later
+# the macros. What the tree, repair, hold repair and antenna diodes add later
 # is named by these prefixes, and is reported beside it.
-set added_by_flow {clkbuf* clkload* delaybuf* fanout* wire* load_slew* max_cap* max_length* rebuffer* split* hold* ANTENNA*}
+set added_by_flow {clkbuf* clkload* delaybuf* fanout* wire* load_slew* max_cap* max_length* rebuffer* split* hold* ANTENNA* antenna_*}
 
 if {$level eq "spm_group"} {
   judge utilization {

@@ -118,6 +118,12 @@ export GROUP_SDC              = $(PROJECT_DIR)/constraints/spm_group.sdc
 export POST_CTS_TCL           = $(GROUP_FLOW_DIR)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export SRAM_NAME
+export PRE_GLOBAL_ROUTE_TCL = $(GROUP_FLOW_DIR)/pre_global_route.tcl
+
+# ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 0.05

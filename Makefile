@@ -49,7 +49,7 @@ top-early: group-views spm-synth
 # project's own checks, each with the bad input it must fail on. Every step
 # runs, so that every miss is known, and the count of steps closes the
 # output. The group's routing alone takes about 35 minutes on 4 threads.
-SIGNOFF_STEPS := signoff-group signoff-top power-shift-group power-shift-top \
+SIGNOFF_STEPS := signoff-group signoff-top power-shift-group power-shift-top antenna-check antenna-check-fails \
                  targets-check targets-check-fails hold-share hold-share-fails \
                  clock-tree clock-tree-fails flat-timing flat-timing-fails \
                  scan-enable-timing-group scan-enable-timing scan-enable-timing-fails joined-ir joined-ir-fails \

@@ -275,3 +275,65 @@ reply-lanes-fails:
 handoff-figures:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/handoff_figures.py $(BUILD) | tee $(CHECKS)/handoff_figures.txt; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Antennas in the GDS
+# ----------------------------------------------------------------------------
+# The kit's antenna deck, changed so that a driver or a diode protects a gate
+# only from the layer on which it joins the gate's net, and with the limit
+# of a net without a diode throughout. The abstracts that sign-off's antenna
+# check reads hide the wire inside the groups and the SRAMs, which this run
+# sees in the GDS. A ratio up to 220 is accepted under this reading, as in
+# the sign-off command's notes for the kit; every marker is listed.
+ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK      := $(CHECKS)/antenna/strict.drc
+ANTENNA_MAX_RATIO := 220
+GROUP_FINAL_GDS   := $(call files_entry,signoff/spm_group.toml,gds)
+TOP_FINAL_GDS     := $(call files_entry,signoff/spm.toml,gds)
+
+.PHONY: antenna-check antenna-check-group antenna-check-top antenna-check-layout antenna-check-fails
+
+$(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" $< > $@.new
+	@test $$(grep -c -e "'has_diode', 0" -e '"d" => diode, var =>' -e 'area(d) > 0.16 ? 0 : area' $@.new) -eq 3 || \
+	  { echo "FAIL the kit's antenna deck no longer takes the strict reading's edits"; exit 1; }
+	mv $@.new $@
+
+# $(1) GDS, $(2) top cell, $(3) name
+define antenna_run
+	@mkdir -p $(CHECKS)/antenna
+	@test -s $(1) || { echo "FAIL antenna_$(3): no GDS at $(1)"; exit 1; }
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) \
+	  -rd report=$(abspath $(CHECKS)/antenna/$(3).lyrdb) > $(CHECKS)/antenna/$(3).log 2>&1 || \
+	  { echo "FAIL antenna_$(3): the deck stopped, see $(CHECKS)/antenna/$(3).log"; exit 1; }
+	python3 scripts/antenna_report.py $(CHECKS)/antenna/$(3).lyrdb $(3) $(ANTENNA_MAX_RATIO) \
+	  | tee $(CHECKS)/antenna/$(3).txt; exit $${PIPESTATUS[0]}
+endef
+
+antenna-check:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) antenna-check-group || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) antenna-check-top || status=1; \
+	exit $$status
+
+antenna-check-group: $(ANTENNA_DECK)
+	$(call antenna_run,$(GROUP_FINAL_GDS),spm_group,spm_group)
+
+antenna-check-top: $(ANTENNA_DECK)
+	$(call antenna_run,$(TOP_FINAL_GDS),spm,spm)
+
+antenna-check-layout: $(ANTENNA_DECK)
+	$(call antenna_run,$(ANTENNA_GDS),$(ANTENNA_TOP),$(ANTENNA_NAME))
+
+# An inverter whose input carries a bare Metal1 plate
+antenna-check-fails: $(ANTENNA_DECK)
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON_EXE) tests/cases/bad_antenna.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(CHECKS)/bad/antenna.gds
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) antenna-check-layout \
+	  ANTENNA_GDS=$(CHECKS)/bad/antenna.gds ANTENNA_TOP=bad_antenna ANTENNA_NAME=bad > $(CHECKS)/bad/antenna.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/antenna.log; \
+	  test $$status -ne 0 && grep -q '^FAIL antenna_bad: [1-9][0-9]* markers over' $(CHECKS)/bad/antenna.log && \
+	  echo "antenna check failed on the bad layout as it must"

@@ -1073,9 +1073,11 @@ Run             Stimulus                                              Checks and
 ``bist``        BIST started in mid-traffic, a run aborted by a       every reply before and after, ``BIST_RESULT``,
                 core reset, a run with 100 capture pulses in its      ``BIST_RESULT`` of all ones and
                 second March element, then a clean run                ``STATUS.BIST_FAIL`` after the disturbed run and
-                                                                      kept during the next, both clear after it
+                                                                      kept during the next, both clear after it,
+                                                                      stall length of each complete run
 ``takeover``    BIST from an idle array, then BIST while every port   every reply and read-back, ``STATUS`` busy,
-                holds one bank with full queues                       done and stall, ``BIST_RESULT`` kept
+                holds one bank with full queues                       done and stall, ``BIST_RESULT`` kept, stall
+                                                                      length of each run
 ``shift``       APB transfers in capture, then shift bursts,          ``CONTROL``, ``STATUS``, counters held at zero
                 capture and unload with random data                   by ``CLEAR`` and ``BIST_RESULT`` over
                                                                       ``test_clk``, four-cycle gap assertion, phase
@@ -1085,6 +1087,11 @@ Run             Stimulus                                              Checks and
                 address
 ``random``      randomly changing mixes of the traffic above          every reply, counters
 ==============  ====================================================  =================================================
+
+A complete BIST run must hold ``stall`` for exactly 5,140 core cycles plus
+the cycles in which accepted requests are still waiting (Interface
+Specification, Section 5). The run with capture pulses is partly timed on
+``test_clk`` and is only held to 5,120 to 6,000 cycles.
 
 The ``bist`` run cannot make one macro fail from the block's ports, so its
 disturbed run switches to capture in mid-march. The macros' enables are then

@@ -104,7 +104,15 @@ report_check_types -max_capacitance -violators
 set violations [sta::redirect_string_end]
 
 foreach {line name} [regexp -all -inline -line {^(\S+)/\S+\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $violations] {
-  set inst   [$block findInst $name]
+  # The report drops the escapes of bus brackets in register names
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 330 "no instance $name in the database"
+  }
+  set name   [$inst getName]
   set master [[$inst getMaster] getName]
   regexp {^(.*)_(\d+)$} $master -> family drive
   foreach stronger {2 4 8 16} {
@@ -121,14 +129,28 @@ report_worst_slack -min -digits 3
 report_check_types -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# The SRAM's hold time of 0.29 ns at fast leaves some of its data and address
+# inputs a few picoseconds short once routed. Delay buffers go in front of
+# the pins within the margin.
+log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+
+puts "After hold repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-# Cells that kept their master are locked, so that only resized cells move.
+# Cells that kept their master are locked, so that only new and resized
+# cells move.
 set status {}
 foreach inst [$block getInsts] {
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+  set name [$inst getName]
+  dict set status $name [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -143,8 +165,9 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 set touched {}
 foreach inst [$block getInsts] {
-  if {[dict get $before [$inst getName]]
-      eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue

@@ -99,6 +99,9 @@ log_cmd repair_timing -setup -setup_margin 0.1 -sequence sizeup \
 # Capacitance
 # ----------------------------------------------------------------------------
 # Each driver over its limit takes the next drive strength of its family.
+# Sign-off's extraction of the rerouted nets reads up to 1% more than the
+# flow's, so every driver is held to 97% of the smallest limit, 0.3 pF.
+set_max_capacitance 0.291 [current_design]
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set violations [sta::redirect_string_end]

@@ -152,6 +152,11 @@ Pin                 Position             Pin                 Position
 ``apb_wdata[31]``   y 1587.60
 ==================  ===================  ==================  ===================
 
+The block's own pins carry no antenna diodes and its LEF gives no antenna
+figures. The wire that the chip routes to a pin therefore adds to the gates
+behind it, which the block's checks do not see, so a chip's antenna check
+must include the block's GDS or put a diode beside each input pin.
+
 3.2 Supply pins
 ---------------
 
@@ -500,8 +505,10 @@ parasitics at slow and fast              the kit's nominal extraction with its c
 groups in the top level's timing         the group's Liberty timing model, written from its routed
                                          layout at each corner with ``test_mode`` held at 0
 groups in the top level's DRC and LVS    black boxes, checked in the group's own run
-group inputs at the top level            not checked for antennas, since the group abstract gives no
-                                         gate area
+antennas across the group's edge         the sign-off command's antenna check reads the group abstract,
+                                         which gives no gate area; the project's strict run of the
+                                         kit's antenna deck on the top's GDS, with the groups and SRAMs
+                                         in, covers them
 SRAM macros                              the kit's Liberty and LEF; the fast view is characterised at
                                          1.32 V and -55 C; black boxes in DRC and LVS
 =======================================  =============================================================

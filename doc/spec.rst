@@ -891,6 +891,24 @@ repeaters, and the lane check passes at global route (table above). The
 check is a step of ``make signoff`` (``make reply-lanes``), with the top
 stripped of its band repeaters as the input that it must fail on.
 
+6.9 Antenna diodes
+------------------
+
+A net that crosses the edge of a group or an SRAM is routed partly at each
+level, and neither level's router sees the other's metal or gates. The
+antenna rule is therefore met by diodes placed before global routing.
+
+- In the group, every SRAM input and every gate that an SRAM output drives
+  gets an ``sg13g2_antennanp`` beside it, and so does every signal port but
+  ``clk``. A port's diode joins the top's Metal4 at the pin to a diffusion
+  inside the group, for the gates behind a group input and for the top's
+  gates behind a group output.
+- In the top, every group input and every gate that a group output drives
+  gets a diode beside it where the net spans more than 100 um.
+
+Both final GDS are checked with the kit's antenna deck in a strict reading
+(Section 9.4).
+
 7. Power grid
 =============
 
@@ -1147,6 +1165,9 @@ targets             each level    ``make signoff``    group utilization, six bal
 floorplan           group         ``make ci``         utilization, keep-outs, pin sides, macro
                                                       orientation, routing layers, supply pins
 joined IR drop      both          ``make signoff``    sum of the two levels' drops (Section 7)
+antennas            each level    ``make signoff``    final GDS with the SRAMs and groups in, the kit's
+                                                      antenna deck with a driver or diode counted only
+                                                      from the layer that joins it, no ratio over 220
 ==================  ============  ==================  ==================================================
 
 Each check has a bad input on which it must fail, run by a target of the

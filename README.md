@@ -157,8 +157,10 @@ with the bad input that it must fail on: the utilization and scan targets,
 the hold-buffer share, clock insertion and skew, flat timing across both
 levels, the change of `test_scan_en` against the test clock generator's
 half cycle and the four-cycle pulse gap, the
-joined grids' IR-drop bound, and the final-netlist shift, BIST and
-four-state reset simulations, and the band lanes at global route. Power and IR drop with the scan-shift
+joined grids' IR-drop bound, the final-netlist shift, BIST and
+four-state reset simulations, the band lanes at global route, and the
+antennas of both levels' final GDS in the kit's deck with a driver or
+diode counted only from the layer that joins it (`make antenna-check`). Power and IR drop with the scan-shift
 workload run as variants of both configurations (`make power-shift-group`,
 `make power-shift-top`). It runs every step and counts them. On run r50
 the group took 31 minutes to GDS on 4 threads and 58 minutes with its ECO,
@@ -185,7 +187,7 @@ at `$PDK_ROOT`.
 | Yosys | synthesis | 0.69 |
 | Verilator | testbench, final-netlist shift and BIST runs | 5.046 |
 | Icarus Verilog | four-state reset simulation | 13.0 |
-| KLayout | layout views | 0.30.8 |
+| KLayout | layout views, antenna check | 0.30.8 |
 | rumur | protocol models (Debian package) | 2025.02.02 |
 
 ## Layout
@@ -197,7 +199,7 @@ at `$PDK_ROOT`.
 | `model/` | protocol models |
 | `constraints/` | SDC by mode and level |
 | `flow/` | flow settings and Tcl hooks of both levels |
-| `scripts/` | floorplan, target, hold-share, clock-tree, band-lane, scan-enable and flat-timing checks, layout picture, report excerpts and hand-off figures |
+| `scripts/` | floorplan, target, hold-share, clock-tree, band-lane, scan-enable, flat-timing and antenna checks, layout picture, report excerpts and hand-off figures |
 | `signoff/` | sign-off configurations, limits and open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | interface and design specifications, integration notes, scan description, design review |

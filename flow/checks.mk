@@ -165,13 +165,13 @@ hold-share-top:
 	$(call odb_session,$(CHECKS)/hold_share/spm.log,LEVEL=spm LEVEL_ODB=$(TOP_FINAL_ODB) \
 	  LEVEL_PASSES="$(TOP_PASSES)",scripts/hold_share.tcl)
 
-# The group's share held to 1%, one hold buffer taken out of a copy of its
+# The group's share held to 0.5%, one hold buffer taken out of a copy of its
 # final database, and global routing's database missing
 hold-share-fails:
 	@mkdir -p $(CHECKS)/bad
 	LEVEL_ODB=$(GROUP_FINAL_ODB) BAD_ODB=$(CHECKS)/bad/hold_share.odb \
 	  openroad -no_splash -threads 1 -exit tests/cases/bad_hold_buffer.tcl > $(CHECKS)/bad/hold_share_mutate.log 2>&1
-	@env LEVEL=spm_group LEVEL_ODB=$(CHECKS)/bad/hold_share.odb HOLD_SHARE_LIMIT=1.0 \
+	@env LEVEL=spm_group LEVEL_ODB=$(CHECKS)/bad/hold_share.odb HOLD_SHARE_LIMIT=0.5 \
 	  LEVEL_PASSES="$(patsubst %/base/5_1_grt.odb,$(CHECKS)/bad/5_1_grt.odb,$(GROUP_PASSES))" \
 	  openroad -no_splash -threads 1 -exit scripts/hold_share.tcl > $(CHECKS)/bad/hold_share.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/bad/hold_share.log; \

@@ -11,8 +11,8 @@ patience = 3
 
 [files]
 synth = "build/spm/results/ihp-sg13g2/spm/base/1_2_yosys.v"
-odb   = "build/spm/results/ihp-sg13g2/spm/eco2/6_final.odb"
-gds   = "build/spm/results/ihp-sg13g2/spm/eco2/6_final.gds"
+odb   = "build/spm/results/ihp-sg13g2/spm/eco3/6_final.odb"
+gds   = "build/spm/results/ihp-sg13g2/spm/eco3/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -607,6 +607,9 @@ arrival plus that middle (1.53 ns). Its steps:
    measures. The round's later sessions repair hold in capture and shift
    after these edits, and its last session routes only the nets that the
    round changed.
+6. A third ECO round, on the second round's extraction, repairs hold alone
+   in every mode, since the second round reads its own edits on the
+   placement estimate.
 
 Every register's and latch's clock pin is read at the edge that it acts
 on, as the group-pin check reads it: a lockup latch opens on the falling

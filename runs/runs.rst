@@ -69,6 +69,7 @@ r47  spm        detailed placement  -0.72     n/a       not run    not run   n/a
 r48  spm        detailed placement  +0.15     n/a       not run    not run   n/a  not recorded               scan_enable.rst
 r49  both       every step, full    +0.257    0.00      +0.069     0         0    1,105,688 (sign-off)       scan_enable.rst
 r50  both       make signoff, full  +0.257    0.00      +0.069     0         0    1,105,688 (sign-off)       scan_enable.rst
+r51  both       steps, full         +0.149    0.00      +0.080     0         0    1,105,314 (sign-off)       antennas.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -221,6 +222,15 @@ row gives the top's figures from its full sign-off run, the area column
 sign-off's cell area. Its databases repeat r49's byte for byte, and the
 pictures ``spm_route.png`` and ``spm_clock_plan.png`` written from its final
 database equal r49's.
+
+r51 is the build of commits ff8947b to 74ffd5d from an empty build
+folder, with the steps of ``make signoff`` run one by one (4 threads for
+the group, 8 for the top's flow, 4 jobs for each full sign-off run). It
+adds the group's antenna diodes at its SRAMs and ports, the group ECO's
+hold and capacitance steps, and the top's third ECO round (Antenna Diodes
+at the Group and SRAM Pins). Its row gives the top's figures from the full
+sign-off run on the third round's database, the area column sign-off's
+cell area.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

@@ -81,39 +81,64 @@ log_cmd remove_fillers
 # ECO_ESTIMATE, nets that an earlier session or this one adds or changes
 # carry no wire parasitics at all, and repair reads them as bare pins (the
 # cause of r22's buffer trees of sg13g2_buf_1 on long nets). With it set,
-# every net first gets the placement estimate, its wire resistance and
+# every net gets the placement estimate, its wire resistance and
 # capacitance scaled by that factor (long routed nets of r22 carried 1.3 to
 # 1.6 times the estimate, but scaled by 1.3 the estimate read the design 3
-# ns short; round 3 leaves it at 1.0) and capacitance by the corner's
-# spread; the extraction then replaces it on the nets it holds.
-# Nets that repair adds or changes are estimated again, and so are nets
-# that an earlier session of the round changed (spef_filter.tcl).
-# The skew step (eco_skew.tcl) edits clock nets and sets the parasitics up
-# again the same way.
+# ns short; round 3 leaves it at 1.0). Since read_spef replaces all of a
+# corner's parasitics, the estimate is written out and its sections join
+# the extraction's for the nets that the extraction no longer matches
+# (spef_filter.tcl), and both take the corner's spread in the file's unit.
+# Nets that repair adds or changes later are estimated again, with the
+# spread. The skew step (eco_skew.tcl) edits clock nets and sets the
+# parasitics up again the same way.
 proc eco_parasitics {} {
   set block [ord::get_db_block]
-  if {[info exists ::env(ECO_ESTIMATE)]} {
-    set detour $::env(ECO_ESTIMATE)
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-      set scene [sta::find_scene $corner]
-      foreach {kind short} {signal signal clock clk} {
-        # The estimator gives ohm/m and F/m; set_wire_rc takes kohm/um and pF/um.
-        set r [est::wire_${short}_resistance $scene]
-        set c [est::wire_${short}_capacitance $scene]
-        set_wire_rc -corner $corner -$kind -resistance [expr {$r * 1e-9 * $detour}] \
-          -capacitance [expr {$c * 1e6 * $detour * $scale}]
-      }
-    }
-    log_cmd estimate_parasitics -placement
-  }
-
   set spef_file [open $::env(ECO_SOURCE)/6_final.spef]
   set spef_text [read $spef_file]
   close $spef_file
+
   if {[info exists ::env(ECO_ESTIMATE)]} {
+    set detour $::env(ECO_ESTIMATE)
+    # The kit's wire values, read once: the skew step calls this again.
+    if {![info exists ::eco_wire_rc]} {
+      set ::eco_wire_rc [dict create]
+      foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {kind short} {signal signal clock clk} {
+          # The estimator gives ohm/m and F/m; set_wire_rc takes kohm/um and pF/um.
+          dict set ::eco_wire_rc $corner $kind [list \
+            [expr {[est::wire_${short}_resistance $scene] * 1e-9}] \
+            [expr {[est::wire_${short}_capacitance $scene] * 1e6}]]
+        }
+      }
+    }
+    # First both corners alike, the spread left to the file's unit; then
+    # with the spread, for the nets that repair estimates again.
+    foreach spread {0 1} {
+      foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {!$spread} {
+          set scale 1.0
+        }
+        foreach kind {signal clock} {
+          lassign [dict get $::eco_wire_rc $corner $kind] r c
+          set_wire_rc -corner $corner -$kind -resistance [expr {$r * $detour}] \
+            -capacitance [expr {$c * $detour * $scale}]
+        }
+      }
+      if {!$spread} {
+        log_cmd estimate_parasitics -placement -spef_file $::env(OBJECTS_DIR)/eco_estimate.spef
+      }
+    }
+    set estimate_file [open $::env(OBJECTS_DIR)/eco_estimate_slow.spef]
+    set estimate_text [read $estimate_file]
+    close $estimate_file
+
     source $::env(ECO_SPEF_FILTER_TCL)
-    lassign [spef_filter_changed $spef_text $block] spef_text kept dropped
-    utl::info FLW 294 "extraction of $kept nets read; $dropped nets changed since, estimated"
+    lassign [spef_filter_changed $spef_text $block] spef_text kept dropped kept_names
+    lassign [spef_add_estimates $spef_text $estimate_text $kept_names] spef_text estimated
+    unset estimate_text
+    utl::info FLW 294 "extraction of $kept nets read; $dropped nets changed since;\
+      $estimated nets without a matching section take the placement estimate"
   }
 
   foreach {corner scale} {slow 1.12 fast 0.88} {

@@ -212,7 +212,7 @@ foreach step $repair {
       source $::env(ECO_SKEW_TCL)
       switch -- $mode {
         func    { skew_functional 2; skew_write_offsets $::env(ECO_SKEW_OFFSETS) }
-        capture { skew_capture $::env(ECO_SKEW_OFFSETS) 2 }
+        capture { skew_capture $::env(ECO_SKEW_OFFSETS) 3 }
         default { utl::error FLW 378 "no skew step in the $mode session" }
       }
       set_propagated_clock [all_clocks]

@@ -20,8 +20,8 @@
 #    buffers left moves its first repeater to an earlier net of the tree
 #    above its source, within skew_reach. The clock muxes' functional
 #    offsets against the core mux are written for the capture session.
-#  - capture session: each group mux's test clock input loses or gains
-#    capture delay buffers until the test clock reaches it, against the
+#  - capture session: each group mux's test clock input loses (down to
+#    one) or gains capture delay buffers until the test clock reaches it, against the
 #    core mux, at the functional offset; where a group mux is later than its
 #    chain can take back, the test inputs of the core mux and of the APB mux
 #    are delayed.
@@ -448,11 +448,15 @@ proc skew_capture {file passes} {
       return
     }
     # The core mux takes the delay that the latest group mux cannot give
-    # back from its own chain.
+    # back from its own chain. A chain keeps its first buffer: the chains
+    # stand at their mux, and without one the mux itself takes the test
+    # clock's long wire. At group 3 of run r52, whose chain sits 1,117 um
+    # from the last repeater, that buffer was worth 0.26 ns, not a step,
+    # and its chain swung between 0.12 ns late and 0.14 ns early.
     set step 0.10
     set core_delay 0.0
     dict for {key error} $errors {
-      set spare [expr {[llength [skew_capture_chain [dict get $muxes $key]]] * $step}]
+      set spare [expr {max(0, [llength [skew_capture_chain [dict get $muxes $key]]] - 1) * $step}]
       set core_delay [expr {max($core_delay, $error - $spare)}]
     }
     # The APB mux's test input takes the same delay: the APB inputs' port
@@ -476,7 +480,7 @@ proc skew_capture {file passes} {
       set mux [dict get $muxes $key]
       set change [expr {round(($error - $core_delay) / $step)}]
       set chain [skew_capture_chain $mux]
-      while {$change > 0 && [llength $chain]} {
+      while {$change > 0 && [llength $chain] > 1} {
         set chain [lassign $chain last]
         skew_remove $last
         incr change -1

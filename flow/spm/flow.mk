@@ -160,13 +160,15 @@ $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds: $(SPM_TOP_RESULTS)/6_final.odb $(SPM_EC
 $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco/6_final.gds $(SPM_ECO_DEPS)
 	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco,eco2,clock $(SPM_ECO_SKEW) design size hold design size,$(SPM_ECO_SETTINGS) ECO_CLOCK_GATED_NETS=1 ECO_CLOCK_REACH=700 ECO_CLOCK_STEP=400,design size,$(SPM_ECO_SKEW) hold)
 
-# Round 3 repairs hold alone on round 2's extraction. Round 2's capture
-# session reads its own edits on the placement estimate, and once they are
-# routed sign-off's extraction can find hold misses at the group clock
-# muxes' far side (r42: -0.031 ns, r51: -0.121 ns in capture at fast into
-# G3). A session that finds no path under the margin changes nothing.
+# Round 3 repairs setup by sizing alone, then hold, in func and capture
+# on round 2's extraction. Round 2's capture session reads its own edits on
+# the placement estimate, and once they are routed sign-off's extraction
+# can find hold misses at the group clock muxes' far side (r42: -0.031 ns,
+# r51: -0.121 ns in capture at fast into G3). No earlier session repairs
+# setup in capture, where r52's round 2 left an APB input path at -0.160
+# ns. A session that finds no path under its margins changes nothing.
 $(SPM_TOP_RESULTS_ROOT)/eco3/6_final.gds: $(SPM_TOP_RESULTS_ROOT)/eco2/6_final.gds $(SPM_ECO_DEPS)
-	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco2,eco3,hold,$(SPM_ECO_SETTINGS),,hold)
+	$(call spm_eco_round,$(SPM_TOP_RESULTS_ROOT)/eco2,eco3,size hold,$(SPM_ECO_SETTINGS),,size hold)
 
 spm-clean:
 	$(SPM_TOP_ORFS) clean_all

@@ -462,7 +462,7 @@ capture pulse. A load, capture and unload runs as follows:
 ------------------------
 
 ``test_scan_en`` drives the scan enable of every scan flip-flop and the test
-enable of every clock gate, 25,788 pins over the whole outline in run r50,
+enable of every clock gate, 25,788 pins over the whole outline in run r52,
 and the test clock generator. It is constant within each mode,
 so no sign-off mode times its change. The tester changes it at a falling
 edge of ``test_clk``, at most 2.0 ns after the edge at the block's pins
@@ -487,7 +487,7 @@ generator passes no pulse for four ``test_clk`` cycles (40 ns) after each
 change.
 
 The parts of the path and where each is timed are listed in the following
-table. The slacks are those of the scan-enable check on run r50, which
+table. The slacks are those of the scan-enable check on run r52, which
 times both final netlists flat with the ``capture`` constraints and the pin
 free. The ECO rounds read the mode files, which hold the pin constant, so
 only the flow's repair before them and this check see the change.
@@ -495,11 +495,11 @@ only the flow's repair before them and this check see the change.
 =====================================  ==============================  ===============================  ==========================
 Endpoints                              Flow constraints                Check, required                  Slack, slow / fast
 =====================================  ==============================  ===============================  ==========================
-generator's gate enables and           from the falling edge, 2.0 ns   next rising edge, no multicycle  +1.002 / +2.093 ns
+generator's gate enables and           from the falling edge, 2.0 ns   next rising edge, no multicycle  +1.208 / +2.154 ns
 flip-flops                             budget, no multicycle
-every other scan enable and clock      the same half cycle             four cycles after the change     +27.218 / +31.099 ns
+every other scan enable and clock      the same half cycle             four cycles after the change     +27.007 / +31.052 ns
 gate test enable                                                       (35 ns from the falling edge)
-hold at every endpoint                 change at the falling edge      the edge before the change       +1.005 / +3.108 ns
+hold at every endpoint                 change at the falling edge      the edge before the change       +1.183 / +3.165 ns
 =====================================  ==============================  ===============================  ==========================
 
 5.5 Chains and lockup latches
@@ -601,15 +601,22 @@ arrival plus that middle (1.53 ns). Its steps:
    (``flow/spm/eco_skew.tcl``): a feed loses or gains delay buffers at its
    end, a late feed with none left moves its first repeater to an earlier
    net of the tree above its source (within 200 um), and each group mux's
-   test input loses or gains capture buffers; where a group mux is later
-   than its chain can give back, the test inputs of the core mux and the
-   APB mux are delayed together. New buffers are placed before each pass
-   measures. The round's later sessions repair hold in capture and shift
+   test input loses or gains capture buffers, keeping at least one, since
+   the chain stands at the mux and its first buffer takes the test clock's
+   long wire; where a group mux is later than the rest of its chain can
+   give back, the test inputs of the core mux and the APB mux are delayed
+   together. New buffers are placed before each pass
+   measures. Each pass, and each session of a round, reads the extraction
+   on the nets that still match it and the placement estimate's own
+   parasitics on every net that the round added or rewired, so that a
+   chain rewired at the far end of a long wire reads that wire's delay
+   and slew. The round's later sessions repair hold in capture and shift
    after these edits, and its last session routes only the nets that the
    round changed.
-6. A third ECO round, on the second round's extraction, repairs hold alone
-   in every mode, since the second round reads its own edits on the
-   placement estimate.
+6. A third ECO round, on the second round's extraction, repairs setup by
+   sizing alone and then hold, in func and in capture, and hold in shift,
+   since the second round reads its own edits on the placement estimate
+   and no earlier session repairs setup in capture.
 
 Every register's and latch's clock pin is read at the edge that it acts
 on, as the group-pin check reads it: a lockup latch opens on the falling

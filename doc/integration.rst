@@ -18,11 +18,18 @@ ports, registers and ordering rules are stated in the Dolorest-SPM
 Interface Specification, and its structure in the Dolorest-SPM Design
 Specification.
 
-The figures in these notes are read from run r50: its final databases of
-both levels, its sign-off runs and the project's checks on them. The
-sign-off command says SIGNOFF PASS for ``spm`` and for ``spm_group``, and
-every check of the project passes, so no item is open. Section 11 lists
-the models that some figures rest on.
+The figures in these notes are read from run r52: its final databases of
+both levels, its sign-off runs and the project's checks on them. Run r52
+rebuilt the top's timing ECO on the routed top of run r51 and took the
+group, its views and its sign-off runs from r51. The sign-off verdict is
+PASS for ``spm`` and for ``spm_group``, and every check of the project
+passes on r52, but ``make signoff`` has not been run as one command on
+this flow, so the design is not yet signed off. At the slow
+corner the group-pin clock check puts the farthest group pin register
+0.159 ns from the mean of both sides in ``func`` (``u_group1``,
+``core_clk``) and 0.214 ns in capture (``u_group1``, ``test_clk``), with
+none of the four groups and clocks over 0.3 ns in either mode. Section 11
+lists the models that some figures rest on.
 
 2. Outline
 ==========
@@ -199,8 +206,8 @@ VSS     south   x 3161.52           0                   G3
 =====================
 
 The block runs from one supply, 1.2 V nominal, with no power domain or
-switch. At the typical corner it draws 156.5 mW with the random-traffic
-workload (130 mA per rail) and 107.3 mW with random scan shift (run r50).
+switch. At the typical corner it draws 156.3 mW with the random-traffic
+workload (130 mA per rail) and 107.3 mW with random scan shift (run r52).
 
 The specification limits the static drop of each rail to 2% at 1.25 times
 the power of the heavier workload, which is 1.6% at the measured power. It
@@ -211,12 +218,12 @@ following table.
 ==============================================  =================  =================
 Figure                                          Random traffic     Random shift
 ==============================================  =================  =================
-block power, typical corner                     156.5 mW           107.3 mW
-top-level drop from the six taps                0.577% (VSS)       0.327% (VDD)
-group drop, worse rail                          0.093% (VSS)       0.059% (VSS)
-joined drop, sum of the two                     0.670%             0.386%
+block power, typical corner                     156.3 mW           107.3 mW
+top-level drop from the six taps                0.576% (VSS)       0.315% (VSS)
+group drop, worse rail                          0.092% (VSS)       0.059% (VSS)
+joined drop, sum of the two                     0.668%             0.374%
 limit at the measured power                     1.6%               1.6%
-left of the limit                               0.930% (11.2 mV)   1.214% (14.6 mV)
+left of the limit                               0.932% (11.2 mV)   1.226% (14.7 mV)
 ==============================================  =================  =================
 
 The share that is left is the room for the chip grid in front of the taps,
@@ -227,7 +234,7 @@ the figures. First, the power is that of the typical corner and of
 activity from simulation without cell delays, so glitch power is left out.
 Second, the top-level runs count each group with the 17.23 mW of its own
 random-traffic run, also in the shift workload, where a group alone draws
-18.32 mW.
+18.31 mW.
 
 5. Clocks
 =========
@@ -260,26 +267,26 @@ never do while it is high. In ``shift`` the test clock generator divides
 section 7).
 
 The port budgets of Section 6 are set against the mean arrival of each
-clock at the block's registers. The mean arrivals of run r50 are listed in
+clock at the block's registers. The mean arrivals of run r52 are listed in
 the following table. A chip that clocks its own registers on these
 interfaces with the same insertion delay meets the budgets as written.
 
 ====================  ==========  ==========  ==========  ==========
 Clock                 Mode        Slow        Typical     Fast
 ====================  ==========  ==========  ==========  ==========
-``core_clk``          ``func``    3.780 ns    2.447 ns    1.694 ns
-``apb_clk``           ``func``    3.622 ns    2.233 ns    1.484 ns
-``test_clk``          ``func``    0.641 ns    0.418 ns    0.291 ns
-``test_clk``          capture     5.880 ns    3.740 ns    2.561 ns
-``shift_clk0``        ``shift``   5.886 ns    3.744 ns    2.564 ns
-``shift_clk1``        ``shift``   5.759 ns    3.634 ns    2.419 ns
-``shift_clk2``        ``shift``   5.786 ns    3.644 ns    2.427 ns
-``shift_clk3``        ``shift``   5.814 ns    3.746 ns    2.546 ns
+``core_clk``          ``func``    3.765 ns    2.429 ns    1.676 ns
+``apb_clk``           ``func``    3.540 ns    2.182 ns    1.448 ns
+``test_clk``          ``func``    0.638 ns    0.416 ns    0.290 ns
+``test_clk``          capture     5.779 ns    3.682 ns    2.521 ns
+``shift_clk0``        ``shift``   5.785 ns    3.686 ns    2.524 ns
+``shift_clk1``        ``shift``   5.682 ns    3.600 ns    2.403 ns
+``shift_clk2``        ``shift``   5.604 ns    3.527 ns    2.346 ns
+``shift_clk3``        ``shift``   5.621 ns    3.621 ns    2.459 ns
 ====================  ==========  ==========  ==========  ==========
 
 The registers at the ports lie close to these means. At the slow corner the
-farthest port register is 0.228 ns from the mean of ``core_clk`` (921
-registers), 0.007 ns from that of ``apb_clk`` (41) and 0.385 ns from that
+farthest port register is 0.202 ns from the mean of ``core_clk`` (921
+registers), 0.003 ns from that of ``apb_clk`` (41) and 0.401 ns from that
 of ``test_clk`` in capture (962), against a sign-off bar of 0.5 ns (0.75 ns
 for ``apb_clk``).
 
@@ -415,7 +422,7 @@ Step    Access                    Address    Data      Condition
 
 ``STATUS`` bit 3 (``BIST_FAIL``) is the OR of the result. A read of
 ``BIST_RESULT`` completes with ``apb_slverr`` while the core is in reset.
-On the final netlists of run r50 this sequence saw ``BIST_DONE`` 5,166 core
+On the final netlists of run r52 this sequence saw ``BIST_DONE`` 5,166 core
 cycles after the write of step 3, read ``BIST_RESULT`` as 0x00 and then
 read all 4,096 words as zero.
 
@@ -423,19 +430,19 @@ read all 4,096 words as zero.
 =========================
 
 The block uses every routing layer of the kit, as the following table
-lists. The wire lengths are those of the top level's own nets in run r50.
+lists. The wire lengths are those of the top level's own nets in run r52.
 
 ===========  ==========  ===============  ==========================================================
 Layer        Kit         Top-level wire   Use in the block
              direction
 ===========  ==========  ===============  ==========================================================
 Metal1       horizontal  0                cell pins and supply rails
-Metal2       vertical    1,224,541 um     signals
-Metal3       horizontal  2,308,859 um     signals, pins on the west edge and the notch's west face
-Metal4       vertical    1,068,475 um     signals, pins on the south edge and the notch's south
+Metal2       vertical    1,229,685 um     signals
+Metal3       horizontal  2,315,803 um     signals, pins on the west edge and the notch's west face
+Metal4       vertical    1,058,084 um     signals, pins on the south edge and the notch's south
                                           face, group pins, SRAM supply pins
-Metal5       horizontal  1,469,249 um     signals (the band's buses), group grid straps
-TopMetal1    vertical    11,405 um        top-level signals and straps, group grid straps and
+Metal5       horizontal  1,457,974 um     signals (the band's buses), group grid straps
+TopMetal1    vertical    10,254 um        top-level signals and straps, group grid straps and
                                           supply pins
 TopMetal2    horizontal  0                supply straps only, north to south
 ===========  ==========  ===============  ==========================================================
@@ -514,6 +521,6 @@ SRAM macros                              the kit's Liberty and LEF; the fast vie
 =======================================  =============================================================
 
 The group's timing model is checked by timing both final netlists flat with
-their parasitics in every mode at slow and fast. On run r50 every mode and
-corner passes, with setup +0.166 ns in ``func`` and ``bist`` at slow and
-hold +0.001 ns in ``func`` and ``bist`` at fast, the group's own path.
+their parasitics in every mode at slow and fast. On run r52 every mode and
+corner passes, with setup +0.159 ns in ``func`` and ``bist`` at slow and
+hold +0.050 ns in every mode at fast, the group's own path.

@@ -25,7 +25,7 @@ the generator are described in the Dolorest-SPM Design Specification,
 section 5.
 
 The figures in this description are read from the final databases of
-both levels in run r50, and from that run's sign-off and simulations. The
+both levels in run r52, and from that run's sign-off and simulations. The
 chain files that each level's flow writes (``scan_chains.txt`` in the
 level's results) list every flip-flop of every segment in shift order,
 the one nearest ``scan_in`` first. Each chain, traced in the final
@@ -151,12 +151,12 @@ listed in the following table, as the lower left corner of each cell in um.
 =====  ==================  ==================  ==================  ==================
 Chain  Behind group 3      Behind group 2      Behind group 1      Behind group 0
 =====  ==================  ==================  ==================  ==================
-0      (3118.56, 1039.50)  (1027.20, 1043.28)  (1023.84, 1209.60)  (995.04, 1549.80)
-1      (2572.80, 1043.28)  (1008.48, 1043.28)  (1019.52, 1190.70)  (970.56, 1549.80)
-2      (3053.76, 1039.50)  (1632.96, 1035.72)  (1030.56, 1186.92)  (989.28, 1534.68)
-3      (3126.24, 1039.50)  (1041.12, 1043.28)  (1030.56, 1190.70)  (957.60, 1561.14)
-4      (2289.12, 1039.50)  (1979.52, 1043.28)  (1035.84, 1209.60)  (1014.72, 1549.80)
-5      (3087.84, 1047.06)  (2044.80, 1043.28)  (1038.24, 1190.70)  (952.32, 1546.02)
+0      (3121.44, 1039.50)  (1027.20, 1043.28)  (1023.84, 1209.60)  (1010.88, 1542.24)
+1      (2572.80, 1043.28)  (1003.68, 1039.50)  (1017.60, 1190.70)  (965.76, 1557.36)
+2      (3053.76, 1039.50)  (1632.96, 1035.72)  (1030.56, 1186.92)  (995.04, 1527.12)
+3      (3137.76, 1039.50)  (1041.60, 1043.28)  (1032.96, 1190.70)  (986.88, 1534.68)
+4      (2289.12, 1039.50)  (1969.92, 1047.06)  (1035.84, 1213.38)  (998.88, 1549.80)
+5      (3087.84, 1047.06)  (2048.16, 1039.50)  (1038.72, 1194.48)  (952.32, 1546.02)
 =====  ==================  ==================  ==================  ==================
 
 All 24 lie in the band. The hop from group 0 to the top segment has both
@@ -310,24 +310,24 @@ strobe falls at 37.5 ns of the gap, 2.5 ns before the first phase-0 pulse.
 
 The scan ports are timed with budgets of 18 ns against the mean arrival of
 their phase at the block's registers: ``scan_in`` against phase 3 and
-``scan_out`` against phase 0. With the mean arrivals of run r50 (phase 3
-at 5.814 ns slow and 2.546 ns fast, phase 0 at 5.886 ns slow and 2.564 ns
+``scan_out`` against phase 0. With the mean arrivals of run r52 (phase 3
+at 5.621 ns slow and 2.459 ns fast, phase 0 at 5.785 ns slow and 2.524 ns
 fast), the budgets allow the windows in the following table. The times
 chosen above lie inside both.
 
 ================  =========================================  =================
 Pin               Window, in the time of the table above     Chosen
 ================  =========================================  =================
-``scan_in``       may change from -4.1 ns to 10.5 ns         5 ns
-``scan_out``      valid from 27.9 ns to 42.5 ns              37.5 ns
+``scan_in``       may change from -4.3 ns to 10.4 ns         5 ns
+``scan_out``      valid from 27.8 ns to 42.5 ns              37.5 ns
 ================  =========================================  =================
 
 8.4 Timing
 ----------
 
-In the ``shift`` sign-off of run r50 the worst setup slack is
-0.480 ns at slow and the worst hold slack 0.081 ns at fast, over
-every path of the mode. ``scan_out`` meets its budget with 17.391 ns
+In the ``shift`` sign-off of run r52 the worst setup slack is
+0.669 ns at slow and the worst hold slack 0.080 ns at fast, over
+every path of the mode. ``scan_out`` meets its budget with 17.583 ns
 to spare at slow.
 
 No mode times a change of ``test_scan_en``, since every mode holds it
@@ -338,16 +338,16 @@ The test clock generator's phase-gate enables and flip-flops must see the
 change before the next rising edge, half a cycle later, and every other
 scan enable and clock-gate test enable within the four-cycle gap. The
 flow's own constraints time the pin from the same edge with the same
-budget, and give every endpoint the half cycle. The results of run r50
+budget, and give every endpoint the half cycle. The results of run r52
 are listed in the following table.
 
 ============================================  ============  ============
 Endpoints                                     Slow          Fast
 ============================================  ============  ============
-generator, setup in half a cycle              +1.002 ns     +2.093 ns
-other scan enables, setup in four cycles      +27.218 ns    +31.099 ns
-generator, hold                               +5.060 ns     +4.888 ns
-other scan enables, hold                      +1.005 ns     +3.108 ns
+generator, setup in half a cycle              +1.208 ns     +2.154 ns
+other scan enables, setup in four cycles      +27.007 ns    +31.052 ns
+generator, hold                               +4.918 ns     +4.846 ns
+other scan enables, hold                      +1.183 ns     +3.165 ns
 ============================================  ============  ============
 
 The generator's endpoints are the enables of the four phase gates and its
@@ -374,7 +374,7 @@ Instances in ``u_test_clock``                          Count  Function
 10. Verification
 ================
 
-The final netlists of both levels in run r50 were simulated without timing
+The final netlists of both levels in run r52 were simulated without timing
 through a load, a capture and an unload with staggered phases, and through a flush of every chain. Every chain returned
 each bit after exactly its length of 4,204, 4,200, 4,199, 4,200, 4,200 and
 4,199 shifts, behind four lockup latches. All 1,840 captures that the

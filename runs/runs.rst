@@ -70,6 +70,7 @@ r48  spm        detailed placement  +0.15     n/a       not run    not run   n/a
 r49  both       every step, full    +0.257    0.00      +0.069     0         0    1,105,688 (sign-off)       scan_enable.rst
 r50  both       make signoff, full  +0.257    0.00      +0.069     0         0    1,105,688 (sign-off)       scan_enable.rst
 r51  both       steps, full         +0.149    0.00      +0.080     0         0    1,105,314 (sign-off)       antennas.rst
+r52  spm        ECO, full sign-off  +0.159    0.00      +0.080     0         0    1,101,020 (sign-off)       top_clock.rst
 ===  =========  ==================  ========  ========  =========  ========  ===  =========================  ===================
 
 Runs r01 and r02 were made on commit 23092b3 with the queue depth edited in
@@ -231,6 +232,12 @@ hold and capacitance steps, and the top's third ECO round (Antenna Diodes
 at the Group and SRAM Pins). Its row gives the top's figures from the full
 sign-off run on the third round's database, the area column sign-off's
 cell area.
+
+r52 is the top's three ECO rounds of commit 5932334 run again on r51's
+routed top, with r51's group and its sign-off runs, followed by the top's
+full sign-off run (8 jobs) and every own check that reads the top
+(Top-Level Clock Tree at the Group Pins, Section 10). Its row gives the
+top's figures from that run, the area column sign-off's cell area.
 
 r18 is the global route of r17's database again, on commit 0a828ea, with
 diodes only on the group nets longer than 100 um, and shares r17's timing

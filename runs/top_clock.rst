@@ -573,3 +573,135 @@ sign-off clock slew                            142.3 ps         57.8 ps
 The clock tree's insertion by tap, routed and at the tree stage, and each
 mode's worst paths are in Top-Level Report Excerpts. The hold round of
 Section 8 is not in the flow of r45.
+
+10. The capture clock on rewired nets (r51, r52)
+================================================
+
+r51 (Antenna Diodes at the Group and SRAM Pins) missed the group-pin
+check in capture at slow, where r50 had passed it with 0.186 ns::
+
+   FAIL capture/slow pins u_group2 test_clk 647 group registers from 5.480 to 5.755 ns, 389 top registers from 5.448 to 5.955 ns; farthest 0.311 ns from their mean, at most 0.300
+   FAIL capture/slow pins u_group3 test_clk 644 group registers from 5.821 to 6.097 ns, 383 top registers from 5.533 to 5.955 ns; farthest 0.318 ns from their mean, at most 0.300
+
+Diagnosis, read with OpenROAD sessions on r51's databases at slow in
+capture:
+
+- The test clock reached G3's clock mux at 4.113 ns on round 2's routed
+  extraction, and at 3.747 ns in round 2's own capture session, set up as
+  that session sets it up on its final database (the extraction on the
+  nets that still matched it, the placement estimate on the rest). The
+  other muxes agreed within 0.04 ns (G0 3.870 and 3.853, G1 3.840 and
+  3.800, G2 3.765 and 3.764). The skew step had put G3's mux 0.002 ns
+  from its target, by the session's reading.
+- The difference lies on one net: the test clock's 1,117 um wire from the
+  repeater ``u_test_clock/g_group[3].u_mux/wire17951`` at (1807.7, 1100.0)
+  to the first capture buffer at G3's mux, at (2924.6, 1043.3), which the
+  skew step had rewired. In the session it had no wire delay and the
+  buffer's input slew was 0.044 ns (buffer 0.107 ns); with the placement
+  estimate alone the slew was 0.429 ns (buffer 0.245 ns); routed, the
+  wire took 0.160 ns and the buffer 0.226 ns.
+- ``read_spef`` replaces every parasitic of its corner, the placement
+  estimate included. The ECO's set-up estimated every net and then read
+  the extraction without the sections of changed nets, so every net that
+  a round had added or rewired was read as bare pins, not as the estimate
+  that the flow's comment named. Each round's skew step, and its design
+  and hold repair, saw those nets without wire.
+- The six lockup latches ``g_lockup[3].*`` at G2's pins, the top registers
+  that stood at 5.89 to 5.955 ns, hang on ``group_clk[3]`` behind G3's mux,
+  so they came late with it; the other top registers at G2's pins lay at
+  5.448 to 5.684 ns.
+- Round 1 of r51 shows the same: its capture session ended with every mux
+  within 0.039 ns, and round 2 read its routed result with G1 0.380 ns
+  early and G3 0.396 ns late.
+
+Fixes (Design Specification, Section 5.6, step 5):
+
+1. Commit f2390a5: the ECO writes the placement estimate with
+   ``estimate_parasitics -spef_file`` and adds its sections to the
+   extraction for every net that the extraction no longer matches, their
+   resistance converted from kohm to ohm; the corner's spread applies to
+   both through the file's unit. On round 2's capture database the
+   session then read the four muxes at 3.871, 3.830, 3.765 and 4.169 ns,
+   against 3.870, 3.840, 3.765 and 4.113 ns routed. The kit's wire values
+   are read once, since the skew step sets the parasitics up again at
+   every pass and the spread had compounded.
+2. Commit 670d4dc: a first try of r52 on f2390a5, stopped after round 1,
+   showed the skew step take G3's chain to its last buffer at 0.122 ns
+   late and then remove that buffer: the mux itself then took the long
+   wire, and it read 0.141 ns early, a step of 0.26 ns against the 0.10
+   ns that the step assumes. A chain now keeps its first buffer and
+   offers only the rest as delay to give back, so that the remainder goes
+   to the core and APB muxes, and the capture session measures a third
+   pass.
+
+r52 is the top's three ECO rounds run again with commit 670d4dc on r51's
+routed top (its database before the rounds), the group and its sign-off
+runs left as r51 built them, followed by the top's full sign-off run and
+every own check that reads the top. Its rounds read their own edits as
+they came out routed:
+
+=============================================  =======================  =======================
+Test clock at the group muxes, against target  round's last pass        routed, next extraction
+=============================================  =======================  =======================
+r51 round 1                                    within 0.039 ns          G1 -0.380, G3 +0.396 ns
+r51 round 2                                    within 0.039 ns          G3 +0.37 ns
+r52 round 1                                    within 0.045 ns          G1 -0.375, G3 -0.133 ns
+r52 round 2                                    within 0.046 ns          -0.045, +0.056, -0.013, -0.039 ns
+=============================================  =======================  =======================
+
+Round 1 of r52 still moved by up to 0.375 ns once routed. At G1 the test
+clock's net from the phase gate ``g_phase[1]`` to its capture chain had
+the same pins and cells before and after the round, and the session read
+r51's extraction of it (134 fF); after the round's routing it was
+extracted at 78 fF, and the gate's delay fell from 0.819 to 0.557 ns. Why
+the round's routing changed that net was not traced. Round 2 read the new
+extraction and routed only the 203 nets that it changed, and its routed
+result stayed within 0.056 ns of target. Round 3 found no hold path under
+its margin and changed no cell.
+
+Sign-off's first run on r52, with round 3 still repairing hold alone,
+found three setup misses at slow, stopped after its slack check::
+
+   fail setup/func/slow_1p08V_125C: -0.018637 ns (at least 0), u_ingress/port_select[53]$_DFF_PN0_/Q to u_scheduler/head_read[6]$_DFFE_PN0P_/D; 1 of 17644 endpoints miss, by 0.01864 ns in all
+   fail setup/capture/slow_1p08V_125C: -0.15966 ns (at least 0), apb_addr[5] to u_apb/apb_rdata[0]$_DFFE_PN0P_/D; 1 of 17644 endpoints miss, by 0.1597 ns in all
+
+The bist mode repeated func's. No session of any round repaired setup in
+capture, and r52's APB input path carried three hold delay gates (1.94
+ns) where r51's carried two, with the APB registers clocked 0.15 ns later
+and the port budget's reference register 0.11 ns later. r52's round 1
+func session put in 371 hold buffers at 387 endpoints, against r51's 121
+at 382; why the counts differ so was not traced. Commit 5932334 gives
+round 3 a setup repair by sizing ahead of its hold repair in func and
+capture. Run again on round 2's database, it upsized 7 cells in func
+(-0.019 to +0.298 ns in its own view) and 6 in capture (-0.083 to +0.302
+ns), kept hold at its 0.080 ns margin and routed 62 nets again.
+
+Sign-off's full run on r52's final database passed (``SIGNOFF PASS spm:
+30 passed``, the lock check not applicable in the clone it ran in), with 8
+jobs. The group-pin check passed in all four sessions::
+
+   PASS capture/slow pins u_group1 test_clk 647 group registers from 5.627 to 5.903 ns, 389 top registers from 5.551 to 5.759 ns; farthest 0.214 ns from their mean, at most 0.300
+   PASS capture/slow pins u_group3 test_clk 644 group registers from 5.533 to 5.809 ns, 383 top registers from 5.588 to 5.760 ns; farthest 0.167 ns from their mean, at most 0.300
+   PASS func/slow pins u_group1 core_clk 647 group registers from 3.554 to 3.830 ns, 389 top registers from 3.636 to 3.771 ns; farthest 0.159 ns from their mean, at most 0.300
+
+=============================================  ===============  ===============
+Figure                                         r51              r52
+=============================================  ===============  ===============
+farthest from the mean, capture at slow        0.318 ns (G3)    0.214 ns (G1)
+farthest from the mean, func at slow           0.165 ns (G3)    0.159 ns (G1)
+farthest from the mean, capture at fast        0.217 ns (G2)    0.157 ns (G1)
+farthest from the mean, func at fast           0.087 ns         0.092 ns (G2)
+sign-off setup, worst over modes at slow       +0.149 ns        +0.159 ns
+sign-off setup, capture at slow                +0.187 ns        +0.303 ns
+sign-off hold, worst over modes at fast        +0.080 ns        +0.080 ns
+sign-off clock slew                            74.2 ps          60.6 ps
+sign-off port skew, worst                      0.348 ns         0.401 ns
+hold buffers, top                              2.94%            2.77%
+=============================================  ===============  ===============
+
+r52's group, its views and its sign-off runs are r51's, and its top up to
+routing is r51's, whose synthesis to placement repair read the views of
+the group's first ECO (Antenna Diodes at the Group and SRAM Pins). The
+checks that read the group's sign-off run were given r51's run and
+database by name, since the copies in r52's build folder name r51's
+files. ``make signoff`` as one command has not been run on this flow.

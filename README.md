@@ -27,7 +27,9 @@ for `spm` (30 passed, the lock not applicable in the clone it ran in;
 `signoff run --only lock` passes on main) and, on r51, for `spm_group` (30
 passed). The frozen, rebuilt and faults checks are not applicable, since
 the configurations list no frozen view, rebuilt view or fault. Every own
-check passed on r52, and each failed as it must on its bad input. The
+check passed on r52, and each failed as it must on its bad input; the
+group's scan-shift simulation and shift-workload power run are r51's,
+since r52 did not run them again on the same group. The
 group-pin clock check, which r51 missed in capture at slow (0.318 ns),
 passes in every mode at both corners (farthest 0.214 ns). `make signoff`
 now runs its steps in waves; it was last run as one command on r50
